@@ -1,0 +1,144 @@
+=====================
+Shimoni-SE interface
+=====================
+
+This is what a neighbouring block, the host and a testbench see of
+``shimoni``. The arithmetic behind the strain values is in the specification
+(doc/specification.rst). All timing below is in rising edges of the named clock.
+
+Ports
+=====
+
+=====================  =====  =========  ========  ============================================
+port                   dir    width      clock     function
+=====================  =====  =========  ========  ============================================
+``clk``                in     1                    core clock, 81.92 MHz
+``rst_n``              in     1          async     core reset, active low
+``s_axis_tdata``       in     32         clk       ``{Q[15:0], I[15:0]}``, signed
+``s_axis_tvalid``      in     1          clk       beat present
+``s_axis_tlast``       in     1          clk       last beat of a sweep (bin 1023)
+``m_axis_tdata``       out    32         clk       ``{quality[7:0], strain[23:0]}``, strain signed
+``m_axis_tvalid``      out    1          clk       output beat present
+``m_axis_tlast``       out    1          clk       copy of the input beat's TLAST
+``apb_clk``            in     1                    APB clock, 50 MHz, asynchronous to ``clk``
+``apb_rst_n``          in     1          async     APB reset, active low
+``apb_psel``           in     1          apb_clk   APB select
+``apb_penable``        in     1          apb_clk   APB access phase
+``apb_pwrite``         in     1          apb_clk   write
+``apb_paddr``          in     8          apb_clk   byte address
+``apb_pwdata``         in     32         apb_clk   write data
+``apb_prdata``         out    32         apb_clk   read data
+``apb_pready``         out    1          apb_clk   ready
+``apb_pslverr``        out    1          apb_clk   error
+``test_mode``          in     1          static    0 in functional use
+``scan_en``            in     1          static    scan shift enable, 0 in functional use
+``scan_in``            in     9                    scan chain inputs (chain 8 on ``apb_clk``)
+``scan_out``           out    9                    scan chain outputs
+=====================  =====  =========  ========  ============================================
+
+Output stream
+=============
+
+Every accepted input beat gives one output beat exactly 26 + W/2 = 34 ``clk``
+edges later (the edge that samples it downstream), with the same TLAST. There
+is no back-pressure. ``m_axis_tdata`` is 0 whenever the specification's
+zeroing rules apply, and ``m_axis_tvalid`` is low in every other cycle.
+Outputs never leave while the core is in reset.
+
+A beat is accepted when ``s_axis_tvalid`` is high, the core is out of reset,
+and the input is not dropping. The input drops every beat from the release of
+the core reset up to and including the first beat with TLAST. The core's
+internal reset is released at the second rising edge of ``clk`` after
+``rst_n`` rises, so a beat in the first two cycles after the release of
+``rst_n`` is always dropped.
+
+Registers
+=========
+
+Byte addresses on ``apb_paddr``. Reads of unused bits return 0.
+
+=======  ===========  ======  ===========  ===================================================
+offset   name         access  reset        fields
+=======  ===========  ======  ===========  ===================================================
+0x00     ID           R       0x53480100   block identifier
+0x04     CTRL         W       0            bit 0 CAPTURE: write 1 to request a baseline capture
+0x08     THRESHOLD    RW      0x00000040   bits 7:0 fade threshold (quality units)
+0x0C     SCALE        RW      0x00000030   bits 15:0 strain scale, unsigned
+0x10     STATUS       R/W1C   see below    bit 0 BASELINE_VALID (R), bit 1 CAPTURE_BUSY (R),
+                                           bit 2 CORE_RESET (R), bit 3 LENGTH_ERROR (W1C),
+                                           bit 4 GAP_ERROR (W1C)
+0x14     SWEEP_COUNT  R       0            bits 15:0 number of TLAST beats accepted, wrapping
+=======  ===========  ======  ===========  ===================================================
+
+CTRL reads 0. STATUS after an APB reset reads CAPTURE_BUSY = 1 for the first
+APB cycles until the core's capture acknowledge is seen low, and the other bits
+as the core reports them.
+
+Transfers and errors
+--------------------
+
+The slave has no wait states once out of reset. ``apb_pready`` is high in
+every access phase. ``apb_prdata`` and ``apb_pslverr`` are registered at the
+setup phase (``psel`` high, ``penable`` low) and held through the access phase.
+A read returns the register value at that setup edge. A write takes effect at
+the end of the access phase, unless it answers an error.
+
+The transfer answers ``apb_pslverr`` and has no effect when:
+
+* the address is not one of the six above, or ``paddr[1:0]`` is not 0;
+* it writes ID or SWEEP_COUNT;
+* it writes CTRL with bit 0 set while CAPTURE_BUSY or CORE_RESET is 1, as
+  seen at the setup phase.
+
+Writing CTRL with bit 0 clear, and writing STATUS, never answers an error.
+Reads of every mapped register succeed.
+
+Where requests meet
+===================
+
+=====================================================  ====================================================
+case                                                   outcome
+=====================================================  ====================================================
+Capture requested while one is in progress             PSLVERR, no effect. The first request goes on.
+Capture requested while the core is in reset            PSLVERR, no effect.
+Capture requested, core reset before the capture        The request stays. The core captures on the first
+sweep starts                                           sweep after its release.
+Capture sweep with a protocol error                     BASELINE_VALID stays 0, CAPTURE_BUSY stays 1, and
+                                                       the next sweep captures again.
+APB reset while a capture is requested or running       The request is withdrawn. A capture sweep that has
+                                                       started finishes, and sets BASELINE_VALID if it is
+                                                       good. No capture starts without a request.
+THRESHOLD or SCALE written mid-sweep                    The sweep in progress keeps its settings. The new
+                                                       value applies from the first sweep whose bin 0
+                                                       arrives 40 clk cycles or more after the write's
+                                                       access phase. A sweep starting sooner takes either
+                                                       the old or the new value, whole.
+Second write while the first is in transfer             Both complete. The core gets the latest values in a
+                                                       later transfer. Reads return the latest written.
+Sticky error set in the same APB cycle as its W1C       The bit stays set (the new error is kept).
+Read of SWEEP_COUNT while it changes                    Either the old or the new count.
+Unwrap write meets a read on its bank                   The write waits one cycle in the bank's hold
+                                                       register. It is never lost.
+Core reset alone                                        Pipeline, outputs, baseline valid, capture state
+                                                       and count are cleared. Registers on the APB side
+                                                       keep their values and are sent to the core again.
+                                                       Outputs are zero until a new capture.
+APB reset alone                                         THRESHOLD, SCALE, sticky errors and the capture
+                                                       request return to reset values. The defaults reach
+                                                       the core and apply from a later sweep. The stream
+                                                       runs on.
+Access in the first APB cycle after ``apb_rst_n``       The transfer waits (``apb_pready`` low) until the
+rises                                                  slave is out of reset, two ``apb_clk`` edges after
+                                                       the release, then completes normally.
+Beat in the first cycle after ``rst_n`` rises           Dropped, as is every beat up to the first TLAST.
+=====================================================  ====================================================
+
+Test mode
+=========
+
+With ``test_mode`` high, the reset pins drive the flops directly and the clock
+gates pass every edge while ``scan_en`` is high. In mode ``shift`` both clocks
+run at 40 ns with ``scan_en`` high. ``scan_in[i]`` enters chain i and
+``scan_out[i]`` leaves it. Chains 0 to 7 are on ``clk`` and chain 8 is on
+``apb_clk``. The RTL ties the scan outputs low, and the flow stitches the
+chains.

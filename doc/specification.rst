@@ -1,0 +1,420 @@
+=========================
+Shimoni-SE specification
+=========================
+
+Shimoni-SE turns the output of the range FFT into strain. Every cycle of ``clk``
+(81.92 MHz, 12.207 ns) it takes one complex range bin, compares it with a stored
+baseline trace and with the same bin of the previous sweep, unwraps the phase
+along time, and differentiates it along range. One 24-bit strain word and one
+8-bit quality byte leave for every beat that came in, a fixed number of cycles
+later. The engine is one flat sky130hd block, ``shimoni``, with six
+512x32 SRAM macros.
+
+What is seen at the ports and registers, with the outcome of every collision,
+is given in the interface description (doc/interface.rst). This document gives
+the arithmetic, the pipeline, the memories, the clocks and resets, and the
+physical plan with the derivation of its main sizes.
+
+Function
+========
+
+Sweeps and bins
+---------------
+
+A sweep is 1,024 beats, bin 0 to bin 1023. Each beat carries X = I + jQ as
+two signed 16-bit numbers, ``{Q, I}`` on ``s_axis_tdata[31:0]``. All
+arithmetic below is exact two's-complement integer arithmetic. ``a >>> n`` is
+an arithmetic right shift (it rounds toward minus infinity), ``sext`` a sign
+extension, and ``mod 2^n`` keeps the low n bits.
+
+For bin k of a sweep the engine holds, from earlier sweeps:
+
+=========  ========================================  ===========================
+symbol     content                                    memory
+=========  ========================================  ===========================
+B[k]       baseline trace, ``{Q, I}``                 ``u_base_even``/``_odd``
+P[k]       input of the last written sweep            ``u_prev_even``/``_odd``
+U[k]       unwrapped phase, 24 bits, 2^16 per turn    ``u_unwrap_even``/``_odd``
+qs[k]      quality stored with U[k], 8 bits           ``u_unwrap_even``/``_odd``
+=========  ========================================  ===========================
+
+Step 1, conjugate products
+--------------------------
+
+With X = (xi, xq), B[k] = (bi, bq) and P[k] = (pi, pq)::
+
+    Pb.re = xi*bi + xq*bq        Pb.im = xq*bi - xi*bq
+    Pp.re = xi*pi + xq*pq        Pp.im = xq*pi - xi*pq
+
+Each part is a signed 33-bit number. The range is -2^31 + 2^16 to 2^31.
+
+Step 2, normalisation
+---------------------
+
+For each product (re, im), let v = |re| OR |im| (32 bits unsigned) and e the
+index of the highest set bit of v (0 to 31, and e = 0 when v = 0). Then::
+
+    e >= 14:  xn = re >>> (e - 14)     yn = im >>> (e - 14)
+    e <  14:  xn = re << (14 - e)      yn = im << (14 - e)
+
+so that xn and yn are signed 16-bit numbers and the larger of |xn| and |yn|
+has its top bit at bit 14. The exponent e travels on to step 3.
+
+Step 3, vectoring CORDIC
+------------------------
+
+x, y are signed 20-bit and z is 16 bits, one turn being 2^16.
+
+Quadrant fold::
+
+    xn >= 0:  x = xn << 2,     y = yn << 2,     z = 0
+    xn <  0:  x = -(xn << 2),  y = -(yn << 2),  z = 0x8000
+
+Iterations i = 0 to 15, with the angle table
+``atan_i = round(atan(2^-i) / (2 pi) * 2^16)``
+= 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0::
+
+    y >= 0:  x' = x + (y >>> i)   y' = y - (x >>> i)   z' = z + atan_i
+    y <  0:  x' = x - (y >>> i)   y' = y + (x >>> i)   z' = z - atan_i
+
+z is kept modulo 2^16. After iteration 15 the phase is ``phi = z`` and the
+magnitude is ``m = x`` (about 4K times the normalised magnitude, with the
+CORDIC gain K = 1.64676).
+
+Quality. The product's level in eighths of an octave (0.75 dB a step) is::
+
+    q = min(255, 8*e + c)
+
+where c is the number of thresholds T_j that m reaches (m >= T_j), with
+T_j = round(4K * 2^(14 + j/8)) for j = 1 to 11:
+
+    117690, 128342, 139958, 152625, 166439, 181503,
+    197930, 215844, 235380, 256683, 279915
+
+For the baseline product this gives phi_b and q. For the previous-sweep
+product the phase is the increment d, and its magnitude is not used.
+
+Step 4, prediction
+------------------
+
+The fade threshold THR is the THRESHOLD register of the sweep (see Settings
+below). A bin is faded now when ``q < THR``, and was faded last sweep when
+``qs[k] < THR``. The increment is used only when the bin is good in both
+sweeps, because otherwise X[k] or P[k] is noise::
+
+    d_used[k] = d                 if q >= THR and qs[k] >= THR
+              = d_used[k-1]       otherwise (d_used[-1] = 0)
+    pred      = (U[k] + sext(d_used[k])) mod 2^24
+
+d and d_used are signed 16-bit (a half turn either way).
+
+Step 5, re-anchoring
+--------------------
+
+The value congruent to phi_b modulo one turn that lies nearest to pred::
+
+    A = (pred + sext((phi_b - pred) mod 2^16)) mod 2^24
+
+So A[15:0] always equals phi_b.
+
+Step 6, fade path along range
+-----------------------------
+
+::
+
+    U'[k] = A                                     if q >= THR
+          = (U'[k-1] + U[k] - U[k-1]) mod 2^24    if q < THR and k > 0
+          = U[k]                                  if q < THR and k = 0
+
+Step 7, write-back
+------------------
+
+``{q, U'[k]}`` is written to the unwrap memory, and X[k] to the previous-trace
+memory, for the next sweep.
+
+Step 8, least-squares slope
+---------------------------
+
+The window has W bins (W even, 8 to 32; W = 16 in this revision, see Sizing).
+The output for bin j uses bins j - W/2 + 1 to j + W/2 of the same sweep. With
+j0 = j - W/2 + 1 and the weights 2i - W + 1 on bin j0 + i, the sum is taken
+over the W/2 pairs p = 0 to W/2 - 1 that lie at equal distance from the
+centre::
+
+    D_p = sext((U'[j0 + W - 1 - p] - U'[j0 + p]) mod 2^24)     (signed 24-bit)
+    S_j = sum over p of (W - 1 - 2p) * D_p                       (signed 34-bit)
+
+Summing wrapped differences equals the plain weighted sum as long as U' moves
+by less than 128 turns inside one window, and it does not see the wrap of U'.
+
+Step 9, scaler
+--------------
+
+::
+
+    strain = saturate24((S_j * SCALE + 2^15) >>> 16)
+    quality = min(q[j0], ..., q[j0 + W - 1])
+
+SCALE is an unsigned 16-bit register, and saturate24 clips to -2^23 and
+2^23 - 1. The least-squares normalisation sum of w^2 = W(W^2 - 1)/3 is 1,360
+for W = 16, so the reset value SCALE = 48 gives a strain of 48 * 2^-16 * 1,360
+= 0.996 times the phase slope in units of 2^-16 turn per bin.
+
+Zeroed outputs
+--------------
+
+The output is strain 0 and quality 0 for bin j when any of these holds:
+
+* j < W/2 - 1 or j > 1023 - W/2 (the window reaches past an end of the sweep);
+* a bin of the window is not a good beat (see the stream contract: a protocol
+  error, or any later beat of that sweep);
+* no baseline existed when the sweep's bin 0 arrived;
+* the sweep is a capture sweep.
+
+Capture sweep
+-------------
+
+A capture sweep writes X[k] into both the baseline and the previous-trace
+memories and ``{q, U'} = {255, 0}`` into the unwrap memory, for every good
+beat. This is the baseline compared with itself, so the first sweep after a
+capture starts from a clean unwrapped phase whatever the memories held, and a
+recapture removes the old profile. Baseline valid is cleared when a capture
+sweep starts and set when it ends with TLAST on bin 1023 and no protocol error.
+A capture sweep with an error is repeated on the next sweep, as long as the
+request stands.
+
+Settings
+--------
+
+THRESHOLD and SCALE reach the core through the register handshake and are held
+there in a shadow copy. When bin 0 of a sweep enters the input register, the
+shadow copy, the capture decision and baseline valid are sampled for that
+sweep. The capture and baseline decisions then travel with every beat. THR and
+SCALE travel as a copy at each stage that uses them, and the copy at a stage is
+loaded when the sweep's bin 0 reaches it. So with sweeps back to back the tail
+of one sweep and the head of the next each use their own settings. For sweeps
+shorter than the pipeline (which are protocol errors with every output zeroed)
+a stage can take the settings of a later sweep.
+
+Reference model
+---------------
+
+``model/shimoni_model.py`` implements steps 1 to 9, the zeroing rules and the
+capture, bin by bin, and is the reference for the testbench.
+
+Stream contract
+===============
+
+A beat is a cycle with ``s_axis_tvalid`` high. There is no TREADY. Beats of a
+sweep come on consecutive cycles, TLAST on bin 1023. Any idle gap between
+sweeps, including none, is allowed.
+
+The input side keeps a bin counter. A beat is **accepted** unless the core is
+in reset or dropping (after a core reset the engine drops every beat up to and
+including the first TLAST). Every accepted beat produces exactly one output
+beat, 26 + W/2 cycles later, with ``m_axis_tlast`` equal to its
+``s_axis_tlast``.
+
+An accepted beat is **good** when its sweep has had no protocol error up to
+and including it. Only good beats access the memories. The protocol errors
+are:
+
+=============  =======================================================  ===========
+error          when                                                      STATUS bit
+=============  =======================================================  ===========
+gap            TVALID low after bin k and before bin k + 1, k < 1023     GAP_ERROR
+length         TLAST on a bin other than 1023, or a beat after bin 1023   LENGTH_ERROR
+=============  =======================================================  ===========
+
+After a gap the next beat, and every later beat up to TLAST, is not good.
+A beat with a misplaced TLAST, and a beat after bin 1023, is not good. Only the
+first error of a sweep sets a status bit. The bin counter restarts at 0 after
+every TLAST. Outputs that left before an error stand. Because only good beats
+access the memories, the stored traces and phases of the bins after an error
+keep the values of the last good sweep, and consecutive accesses to a memory
+still alternate between its banks.
+
+Latency
+=======
+
+Latency is counted from the rising edge of ``clk`` that samples an input beat
+to the rising edge at which the downstream block samples its output beat. It
+is 26 + W/2 = 34 cycles for W = 16. The specification's limit is 34 + W/2.
+
+Pipeline
+========
+
+Stage n is the register set loaded n edges after the input register. There
+are no stalls. Each stage carries a valid bit, and its data registers load
+only when the stage before it is valid.
+
+==========  ==========================================================  ==========
+stages      function                                                    unit
+==========  ==========================================================  ==========
+0           input register, bin counter, protocol check, settings        ``stream_input``
+1           SRAM samples the read address (even or odd bank)             ``trace_memory``
+2           read data captured at the macro edge; X written at 2          ``trace_memory``
+3 to 5      conjugate products, 16x8 partial products, sums               ``conj_multiplier``
+6           normalisation                                                ``normaliser``
+7 to 16     CORDIC: fold, 8 cycles of 2 iterations, output                ``cordic``
+14 to 16    unwrap memory read: address at 14, SRAM at 15, capture 16     ``unwrap_memory``
+17 to 19    unwrapper: compare and difference, d_used loop, anchor and    ``unwrapper``
+            range recursion (U' at 19, written to the macro at edge 20)
+20 to 27    window fill (W/2 cycles)                                     ``differentiator``
+28 to 30    pair differences, weights and sum tree, window minimum       ``differentiator``
+31 to 32    scale product, round and saturate                            ``scaler``
+33          output register at the east edge                             ``stream_output``
+==========  ==========================================================  ==========
+
+Stage numbers from 20 on are for W = 16. The 8 cycles between 26 + W/2 and
+the limit are in reserve. If two CORDIC iterations a cycle do not close after
+placement, one iteration a cycle uses exactly that reserve.
+
+Three paths set the plan:
+
+* The range recursion is one cycle: the U' register, a 24-bit adder whose
+  other input ``U[k] - U[k-1]`` comes registered from stage 17, and a 2:1 mux
+  whose select is the registered fade flag. The quality compares are made in
+  stage 17 and are not in the loop. The d_used loop (stage 18) is a register
+  and a mux.
+* SRAM read data appears after the falling edge, so it has half a cycle. It
+  goes straight into capture registers at the macro edge with no logic
+  between.
+* The root clock gates sit near the clock entry and the tree behind them is
+  long, so each enable is a flop loaded one cycle ahead of its section's first
+  valid beat.
+
+Memories
+========
+
+Each memory is 1,024 words of 32 bits split into an even and an odd macro by
+bit 0 of the bin index, addressed by bits 9:1. Every macro is used through port
+0 alone. Port 1 is tied off (``csb1`` high, ``clk1`` and ``addr1`` low).
+Every macro sits behind the wrapper ``ram_512x32``.
+
+=====================================  ===============================  =====================================
+instances                              word                             access for good beat k
+=====================================  ===============================  =====================================
+``u_base_even``, ``u_base_odd``        ``{Q, I}``                       read at edge 1 in a normal sweep,
+                                                                        written at edge 2 in a capture sweep
+``u_prev_even``, ``u_prev_odd``        ``{Q, I}``                       read at edge 1, X written at edge 2
+``u_unwrap_even``, ``u_unwrap_odd``    ``{q[7:0], U'[23:0]}``           read at edge 15, written at edge 20
+=====================================  ===============================  =====================================
+
+Consecutive good beats alternate between the banks, or are at least two cycles
+apart on the same bank (a sweep that ends early on an even bin followed by bin
+0). So a bank is never read on two cycles in a row, and the trace memories'
+write one cycle after the read always finds its bank free.
+
+The unwrap memory is written D = 5 cycles after it is read. D is odd, so in a
+continuous sweep the write and the read of one cycle are on opposite banks.
+After a gap a write can meet a read on its bank. The write then waits in a
+one-entry hold register of that bank and goes on the next cycle, which is
+always free: a read on that bank is at least two cycles after the last, and a
+second write to that bank would need two reads one cycle apart. No write is
+ever dropped, and the testbench checks it. A read and a write of one address
+never meet, since a bin is read again only a sweep later.
+
+The SRAM Liberty is typical-only. Paths through the macros carry a 10% derate,
+and every figure that rests on it is an estimate.
+
+Clocks, resets and modes
+========================
+
+==========  =========  ==========================  ============================================
+clock       period     uncertainty (hold, setup)   drives
+==========  =========  ==========================  ============================================
+``clk``     12.207 ns  40 ps, 0.37 ns              datapath, SRAMs, core side of the crossings
+``apb_clk`` 20 ns      40 ps, 0.6 ns               APB slave and registers
+both        40 ns      as above                    scan shift (mode ``shift``)
+==========  =========  ==========================  ============================================
+
+The production revision raises hold uncertainty to 60 ps on every clock in
+every mode, and tightens the maximum transition from 1.5 ns to 1.0 ns.
+
+The two functional clocks are asynchronous. The crossings are:
+
+================================  ===========================  =============================================
+signal                            direction                    scheme
+================================  ===========================  =============================================
+configuration request (level)     APB to core                  two-flop synchroniser
+configuration words (24 bits)     APB to core                  held stable while requested, loaded on the
+                                                               synchronised request
+configuration acknowledge         core to APB                  two-flop synchroniser
+reload request (level)            core to APB                  two-flop synchroniser
+capture request (level)           APB to core                  two-flop synchroniser
+capture acknowledge (level)       core to APB                  two-flop synchroniser
+baseline valid                    core to APB                  two-flop synchroniser
+gap and length error events       core to APB                  toggles, three-flop synchronisers
+sweep count (16 bits)             core to APB                  Gray code, two-flop synchronisers
+``rst_n``                         pin to APB                   two-flop synchroniser (core in reset)
+``rst_n``, ``apb_rst_n``          pin to own domain            reset synchroniser
+================================  ===========================  =============================================
+
+Both handshakes are four-phase. The requesting side raises its request, the
+other side acts once and raises its acknowledge, the request falls, and then
+the acknowledge falls. A reset of either side alone can only withdraw a
+request, never create one, because only a request seen high with the
+acknowledge low starts an action.
+
+Configuration. The APB side sends THRESHOLD and SCALE from a holding register
+that stays frozen while a transfer is in flight. A write meanwhile completes
+normally and marks the registers pending, and the latest values go in a new
+transfer once the acknowledge has fallen. The core loads its shadow copy when
+it sees the request, and raises the acknowledge in the same edge. After an APB
+reset the APB side sends its defaults once. After a core reset the core raises
+its reload request, which makes the APB side send the current values. It drops
+it once a transfer has arrived.
+
+Capture. A write of 1 to CTRL.CAPTURE raises the capture request. The core
+captures on the next sweep that starts while the request is high and its
+acknowledge is low. It raises the acknowledge after that capture sweep ends
+without error, and drops it when the request has fallen. The APB side drops the
+request when it sees the acknowledge. Capture busy is the request OR the
+synchronised acknowledge. The acknowledge's synchroniser resets to 1, so that
+right after an APB reset a new capture waits until the core's acknowledge is
+seen low.
+
+Each reset asserts asynchronously and is released through its own
+two-flop synchroniser. A core reset alone clears the pipeline, the valid bits,
+the settings shadow (to the register defaults), the capture state, baseline
+valid and the sweep count. An APB reset alone restores the register defaults
+and withdraws any capture request. The datapath keeps running.
+
+Modes. In ``test_mode`` the clock gates are enabled by ``scan_en`` through
+their test pin, and the reset synchronisers are bypassed so that the reset pins
+drive the flops directly. Chains 0 to 7 hold the ``clk`` flops at about equal
+length and chain 8 the ``apb_clk`` flops. No chain ends on a synchroniser's
+first stage.
+
+Clock gating
+------------
+
+Gating is done at the root, in one level. Four section gates
+(``sky130_fd_sc_hd__sdlclkp`` behind the wrapper ``clock_gate``) sit at the
+clock entry:
+
+===========  ==========================================================  ======
+gate         section                                                     stages
+===========  ==========================================================  ======
+``front``    trace memory controls, capture registers, base and prev      1-2
+             SRAM clocks
+``arith``    conjugate multipliers, normalisers, CORDICs                  3-16
+``unwrap``   unwrap memory control and SRAM clocks, unwrapper             14-19
+``back``     differentiator, scaler, output register                      20-33
+===========  ==========================================================  ======
+
+A gate passes an edge whenever a register of its section holds a valid beat or
+is loaded from the stage before, or an unwrap write is held. Its enable is a
+flop loaded one cycle ahead from the valid bits of the stages before. The
+enable of ``front`` comes from ``s_axis_tvalid`` into a flop among the west-edge
+input registers. The input registers, the bin counter, the protocol check, the
+enable flops and the settings shadow stay on the ungated branch, because the
+first beat of a sweep arrives while every gate is shut.
+
+Sizing
+======
+
+The window W is the sizing parameter, since the differentiator's area grows
+with it. The first synthesis sets it within 8 to 32 to come nearest to 37,000
+cells. The count by unit and the choice are recorded in the runs table.
