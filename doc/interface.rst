@@ -3,8 +3,9 @@ Shimoni-SE interface
 =====================
 
 This is what a neighbouring block, the host and a testbench see of
-``shimoni``. The arithmetic behind the strain values is in the specification
-(doc/specification.rst). All timing below is in rising edges of the named clock.
+``shimoni``. The arithmetic behind the strain values is in the Shimoni-SE
+specification, section Function. All timing below is in rising edges of the
+named clock.
 
 Ports
 =====
@@ -49,8 +50,8 @@ A beat is accepted when ``s_axis_tvalid`` is high, the core is out of reset,
 and the input is not dropping. The input drops every beat from the release of
 the core reset up to and including the first beat with TLAST. The core's
 internal reset is released at the second rising edge of ``clk`` after
-``rst_n`` rises, so a beat in the first two cycles after the release of
-``rst_n`` is always dropped.
+``rst_n`` rises. Beats sampled at those two edges are ignored entirely, and
+a TLAST among them does not end the dropping.
 
 Registers
 =========
@@ -63,7 +64,7 @@ offset   name         access  reset        fields
 0x00     ID           R       0x53480100   block identifier
 0x04     CTRL         W       0            bit 0 CAPTURE: write 1 to request a baseline capture
 0x08     THRESHOLD    RW      0x00000040   bits 7:0 fade threshold (quality units)
-0x0C     SCALE        RW      0x00000030   bits 15:0 strain scale, unsigned
+0x0C     SCALE        RW      0x00000060   bits 15:0 strain scale, unsigned
 0x10     STATUS       R/W1C   see below    bit 0 BASELINE_VALID (R), bit 1 CAPTURE_BUSY (R),
                                            bit 2 CORE_RESET (R), bit 3 LENGTH_ERROR (W1C),
                                            bit 4 GAP_ERROR (W1C)
@@ -96,42 +97,40 @@ Reads of every mapped register succeed.
 Where requests meet
 ===================
 
-=====================================================  ====================================================
-case                                                   outcome
-=====================================================  ====================================================
-Capture requested while one is in progress             PSLVERR, no effect. The first request goes on.
-Capture requested while the core is in reset            PSLVERR, no effect.
-Capture requested, core reset before the capture        The request stays. The core captures on the first
-sweep starts                                           sweep after its release.
-Capture sweep with a protocol error                     BASELINE_VALID stays 0, CAPTURE_BUSY stays 1, and
-                                                       the next sweep captures again.
-APB reset while a capture is requested or running       The request is withdrawn. A capture sweep that has
-                                                       started finishes, and sets BASELINE_VALID if it is
-                                                       good. No capture starts without a request.
-THRESHOLD or SCALE written mid-sweep                    The sweep in progress keeps its settings. The new
-                                                       value applies from the first sweep whose bin 0
-                                                       arrives 40 clk cycles or more after the write's
-                                                       access phase. A sweep starting sooner takes either
-                                                       the old or the new value, whole.
-Second write while the first is in transfer             Both complete. The core gets the latest values in a
-                                                       later transfer. Reads return the latest written.
-Sticky error set in the same APB cycle as its W1C       The bit stays set (the new error is kept).
-Read of SWEEP_COUNT while it changes                    Either the old or the new count.
-Unwrap write meets a read on its bank                   The write waits one cycle in the bank's hold
-                                                       register. It is never lost.
-Core reset alone                                        Pipeline, outputs, baseline valid, capture state
-                                                       and count are cleared. Registers on the APB side
-                                                       keep their values and are sent to the core again.
-                                                       Outputs are zero until a new capture.
-APB reset alone                                         THRESHOLD, SCALE, sticky errors and the capture
-                                                       request return to reset values. The defaults reach
-                                                       the core and apply from a later sweep. The stream
-                                                       runs on.
-Access in the first APB cycle after ``apb_rst_n``       The transfer waits (``apb_pready`` low) until the
-rises                                                  slave is out of reset, two ``apb_clk`` edges after
-                                                       the release, then completes normally.
-Beat in the first cycle after ``rst_n`` rises           Dropped, as is every beat up to the first TLAST.
-=====================================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - Capture requested while one is in progress
+     - PSLVERR, no effect. The first request goes on.
+   * - Capture requested while the core is in reset
+     - PSLVERR, no effect.
+   * - Capture requested, core reset before the capture sweep starts
+     - The request stays. The core captures on the first sweep after its release.
+   * - Capture sweep with a protocol error
+     - BASELINE_VALID stays 0, CAPTURE_BUSY stays 1, and the next sweep captures again.
+   * - APB reset while a capture is requested or running
+     - The request is withdrawn. A capture sweep that has started finishes, and sets BASELINE_VALID if it is good. No capture starts without a request.
+   * - THRESHOLD or SCALE written mid-sweep
+     - The sweep in progress keeps its settings. The new value applies from the first sweep whose bin 0 arrives 64 clk cycles or more after the write's access phase. A sweep starting sooner takes either the old or the new value, whole. A capture request has the same 64-cycle bound.
+   * - Second write while the first is in transfer
+     - Both complete. The core gets the latest values in a later transfer, in effect from the first sweep that starts 256 clk cycles or more after the last write. Reads return the latest written.
+   * - Sticky error set in the same APB cycle as its W1C
+     - The bit stays set (the new error is kept).
+   * - Read of SWEEP_COUNT while it changes
+     - Either the old or the new count.
+   * - Unwrap write meets a read on its bank
+     - The write waits one cycle in the bank's hold register. It is never lost.
+   * - Core reset alone
+     - Pipeline, outputs, baseline valid, capture state and count are cleared. Registers on the APB side keep their values and are sent to the core again, in effect from the first sweep that starts 256 clk cycles or more after ``rst_n`` rises. Outputs are zero until a new capture. Sticky errors are not set by the reset.
+   * - APB reset alone
+     - THRESHOLD, SCALE, sticky errors and the capture request return to reset values. The defaults reach the core and apply from the first sweep that starts 256 clk cycles or more after ``apb_rst_n`` rises. Errors in the stream during the APB reset, and in the four ``apb_clk`` cycles after it, may be lost. The stream runs on.
+   * - Access in the first APB cycle after ``apb_rst_n`` rises
+     - The transfer waits (``apb_pready`` low) until the slave is out of reset, two ``apb_clk`` edges after the release, then completes normally.
+   * - Beat in the first cycle after ``rst_n`` rises
+     - Dropped, as is every beat up to the first TLAST.
 
 Test mode
 =========

@@ -11,7 +11,7 @@ later. The engine is one flat sky130hd block, ``shimoni``, with six
 512x32 SRAM macros.
 
 What is seen at the ports and registers, with the outcome of every collision,
-is given in the interface description (doc/interface.rst). This document gives
+is given in the Shimoni-SE interface description. This document gives
 the arithmetic, the pipeline, the memories, the clocks and resets, and the
 physical plan with the derivation of its main sizes.
 
@@ -51,13 +51,13 @@ Each part is a signed 33-bit number. The range is -2^31 + 2^16 to 2^31.
 Step 2, normalisation
 ---------------------
 
-For each product (re, im), let v = |re| OR |im| (32 bits unsigned) and e the
+For each product (re, im), let v = ``|re| OR |im|`` (32 bits unsigned) and e the
 index of the highest set bit of v (0 to 31, and e = 0 when v = 0). Then::
 
     e >= 14:  xn = re >>> (e - 14)     yn = im >>> (e - 14)
     e <  14:  xn = re << (14 - e)      yn = im << (14 - e)
 
-so that xn and yn are signed 16-bit numbers and the larger of |xn| and |yn|
+so that xn and yn are signed 16-bit numbers and the larger of ``|xn|`` and ``|yn|``
 has its top bit at bit 14. The exponent e travels on to step 3.
 
 Step 3, vectoring CORDIC
@@ -92,7 +92,9 @@ T_j = round(4K * 2^(14 + j/8)) for j = 1 to 11:
     197930, 215844, 235380, 256683, 279915
 
 For the baseline product this gives phi_b and q. For the previous-sweep
-product the phase is the increment d, and its magnitude is not used.
+product the phase is the increment d, and its magnitude is not used. Because
+the magnitude of Pb is at most 2^31, a product gives q of at most 248. The value 255 is
+written only by a capture sweep.
 
 Step 4, prediction
 ------------------
@@ -156,9 +158,10 @@ Step 9, scaler
     quality = min(q[j0], ..., q[j0 + W - 1])
 
 SCALE is an unsigned 16-bit register, and saturate24 clips to -2^23 and
-2^23 - 1. The least-squares normalisation sum of w^2 = W(W^2 - 1)/3 is 1,360
-for W = 16, so the reset value SCALE = 48 gives a strain of 48 * 2^-16 * 1,360
-= 0.996 times the phase slope in units of 2^-16 turn per bin.
+2^23 - 1. The weights 2i - W + 1 are twice the distance from the window's
+centre, so the least-squares slope is S_j / (W(W^2 - 1)/6), which is S_j / 680
+for W = 16. The reset value SCALE = 96 gives a strain of 96 * 680 * 2^-16 =
+0.996 times the phase slope in units of 2^-16 turn per bin.
 
 Zeroed outputs
 --------------
@@ -180,8 +183,9 @@ beat. This is the baseline compared with itself, so the first sweep after a
 capture starts from a clean unwrapped phase whatever the memories held, and a
 recapture removes the old profile. Baseline valid is cleared when a capture
 sweep starts and set when it ends with TLAST on bin 1023 and no protocol error.
-A capture sweep with an error is repeated on the next sweep, as long as the
-request stands.
+The sweep that follows, even with no idle cycle between, is a normal sweep with
+a baseline. A capture sweep with an error is repeated on the next sweep, as
+long as the request stands.
 
 Settings
 --------
@@ -192,9 +196,11 @@ shadow copy, the capture decision and baseline valid are sampled for that
 sweep. The capture and baseline decisions then travel with every beat. THR and
 SCALE travel as a copy at each stage that uses them, and the copy at a stage is
 loaded when the sweep's bin 0 reaches it. So with sweeps back to back the tail
-of one sweep and the head of the next each use their own settings. For sweeps
-shorter than the pipeline (which are protocol errors with every output zeroed)
-a stage can take the settings of a later sweep.
+of one sweep and the head of the next each use their own settings. A sweep
+shorter than the pipeline (34 beats) is always a protocol error, and a stage
+can then give it the THRESHOLD or SCALE of the sweep after it. Such a sweep can
+still have valid outputs when it is 17 beats or longer, so its outputs are
+exact only while the settings stay the same across it.
 
 Reference model
 ---------------
@@ -219,12 +225,12 @@ An accepted beat is **good** when its sweep has had no protocol error up to
 and including it. Only good beats access the memories. The protocol errors
 are:
 
-=============  =======================================================  ===========
-error          when                                                      STATUS bit
-=============  =======================================================  ===========
-gap            TVALID low after bin k and before bin k + 1, k < 1023     GAP_ERROR
-length         TLAST on a bin other than 1023, or a beat after bin 1023   LENGTH_ERROR
-=============  =======================================================  ===========
+==========  ===========================================================  ================
+error       when                                                         STATUS bit
+==========  ===========================================================  ================
+gap         TVALID low after bin k and before bin k + 1, with k < 1023   ``GAP_ERROR``
+length      TLAST on a bin other than 1023, or a beat after bin 1023     ``LENGTH_ERROR``
+==========  ===========================================================  ================
 
 After a gap the next beat, and every later beat up to TLAST, is not good.
 A beat with a misplaced TLAST, and a beat after bin 1023, is not good. Only the
@@ -248,23 +254,49 @@ Stage n is the register set loaded n edges after the input register. There
 are no stalls. Each stage carries a valid bit, and its data registers load
 only when the stage before it is valid.
 
-==========  ==========================================================  ==========
-stages      function                                                    unit
-==========  ==========================================================  ==========
-0           input register, bin counter, protocol check, settings        ``stream_input``
-1           SRAM samples the read address (even or odd bank)             ``trace_memory``
-2           read data captured at the macro edge; X written at 2          ``trace_memory``
-3 to 5      conjugate products, 16x8 partial products, sums               ``conj_multiplier``
-6           normalisation                                                ``normaliser``
-7 to 16     CORDIC: fold, 8 cycles of 2 iterations, output                ``cordic``
-14 to 16    unwrap memory read: address at 14, SRAM at 15, capture 16     ``unwrap_memory``
-17 to 19    unwrapper: compare and difference, d_used loop, anchor and    ``unwrapper``
-            range recursion (U' at 19, written to the macro at edge 20)
-20 to 27    window fill (W/2 cycles)                                     ``differentiator``
-28 to 30    pair differences, weights and sum tree, window minimum       ``differentiator``
-31 to 32    scale product, round and saturate                            ``scaler``
-33          output register at the east edge                             ``stream_output``
-==========  ==========================================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - stages
+     - function
+     - unit
+   * - 0
+     - input register, bin counter, protocol check, settings
+     - ``stream_input``
+   * - 1
+     - SRAM samples the read address (even or odd bank)
+     - ``trace_memory``
+   * - 2
+     - read data captured at the macro edge; X written at 2
+     - ``trace_memory``
+   * - 3 to 5
+     - conjugate products, 16x8 partial products, sums
+     - ``conj_multiplier``
+   * - 6
+     - normalisation
+     - ``normaliser``
+   * - 7 to 16
+     - CORDIC: fold, 8 cycles of 2 iterations, output
+     - ``cordic``
+   * - 14 to 16
+     - unwrap memory read: address at 14, SRAM at 15, capture 16
+     - ``unwrap_memory``
+   * - 17 to 19
+     - unwrapper: compare and difference, d_used loop, anchor and range recursion (U' at 19, written to the macro at edge 20)
+     - ``unwrapper``
+   * - 20 to 27
+     - window fill (W/2 cycles)
+     - ``differentiator``
+   * - 28 to 30
+     - pair differences, weights and sum tree, window minimum
+     - ``differentiator``
+   * - 31 to 32
+     - scale product, round and saturate
+     - ``scaler``
+   * - 33
+     - output register at the east edge
+     - ``stream_output``
 
 Stage numbers from 20 on are for W = 16. The 8 cycles between 26 + W/2 and
 the limit are in reserve. If two CORDIC iterations a cycle do not close after
@@ -313,7 +345,10 @@ one-entry hold register of that bank and goes on the next cycle, which is
 always free: a read on that bank is at least two cycles after the last, and a
 second write to that bank would need two reads one cycle apart. No write is
 ever dropped, and the testbench checks it. A read and a write of one address
-never meet, since a bin is read again only a sweep later.
+never meet, since a bin is read again only a sweep later. The exception is a
+sweep of five beats or fewer (a protocol error) followed at once by the next,
+whose read of a bin can then come before the short sweep's write of it and
+return the value from before the short sweep.
 
 The SRAM Liberty is typical-only. Paths through the macros carry a 10% derate,
 and every figure that rests on it is an estimate.
@@ -321,13 +356,13 @@ and every figure that rests on it is an estimate.
 Clocks, resets and modes
 ========================
 
-==========  =========  ==========================  ============================================
-clock       period     uncertainty (hold, setup)   drives
-==========  =========  ==========================  ============================================
-``clk``     12.207 ns  40 ps, 0.37 ns              datapath, SRAMs, core side of the crossings
-``apb_clk`` 20 ns      40 ps, 0.6 ns               APB slave and registers
-both        40 ns      as above                    scan shift (mode ``shift``)
-==========  =========  ==========================  ============================================
+=============  =========  ==========================  ============================================
+clock          period     uncertainty (hold, setup)   drives
+=============  =========  ==========================  ============================================
+``clk``        12.207 ns  40 ps, 0.37 ns              datapath, SRAMs, core side of the crossings
+``apb_clk``    20 ns      40 ps, 0.6 ns               APB slave and registers
+both           40 ns      as above                    scan shift (mode ``shift``)
+=============  =========  ==========================  ============================================
 
 The production revision raises hold uncertainty to 60 ps on every clock in
 every mode, and tightens the maximum transition from 1.5 ns to 1.0 ns.

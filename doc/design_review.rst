@@ -1,0 +1,199 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it,
+looking for faults they could show with a concrete case. A second reading of
+the plan added cases S1 to S6. Each row gives the failing case, its severity,
+the change made to the plan (or why none was needed), and the test or run that
+covers it. Runs named in the last column are runs of the top-level testbench
+(``+test=NAME``), described in the Shimoni-SE verification plan.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sweeps arrive every 1,280 cycles and the pipeline drains in about 34,
+       so every root gate is shut when bin 0 arrives. A registered enable
+       would open the gated clock one edge late and bin 0 would never be
+       captured.
+     - high
+     - Input registers, bin counter, protocol check and the first enable flop
+       stay on the ungated branch. Section enables are flops loaded a cycle
+       ahead, the first one from ``s_axis_tvalid``.
+     - ``gaps`` (bin 0 after 256 idle cycles and after none); placed timing
+       of the enable paths in the runs table.
+   * - R2
+     - After power-up or a recapture the unwrap memories hold arbitrary turn
+       counts. Re-anchoring keeps them, so most bins saturate for good.
+     - high
+     - A capture sweep writes U' = 0 and q = 255 for every bin.
+     - ``capture`` (arbitrary memory, capture, static input gives zero strain;
+       recapture after a strained run).
+   * - R3
+     - U passes 2^23 (128 turns) after slow drift, and a window across the
+       wrap gives a full-scale false strain.
+     - high
+     - U wraps modulo 2^24 and the slope is summed over wrapped pair
+       differences.
+     - ``wrap`` and the model's self-test.
+   * - R4
+     - A bin faded in one sweep recovers in the next, and its increment comes
+       from the stored noise sample, so its prediction can be a turn off.
+     - medium
+     - A bin whose stored quality is below the threshold uses its neighbour's
+       increment.
+     - ``fades`` (one faded sweep, then recovery under a steady strain rate).
+   * - R5
+     - Back-to-back sweeps with a SCALE write. One shadow copy switched at bin
+       0's arrival scales the tail of the previous sweep with the new value.
+     - medium
+     - The settings are sampled at bin 0 and a copy at each using stage is
+       switched when bin 0 reaches it.
+     - ``gaps`` (no gap, with SCALE, THRESHOLD and capture changes between
+       the sweeps).
+   * - R6
+     - A reset of one side alone loses step in a toggle handshake, so the core
+       recaptures unasked or the APB defaults never reach it.
+     - high
+     - Both handshakes are four-phase levels (see S3), the APB side sends its
+       defaults after its reset, and the core asks for the registers after
+       its own.
+     - ``core_reset`` and ``apb_reset`` (each reset alone in mid-traffic after
+       0, 1 and 2 captures, with an access in the first cycle after release);
+       crossings listed in the sign-off configuration.
+   * - R7
+     - An early TLAST on an even bin followed at once by bin 0 reads one bank
+       on two cycles in a row, and a second such restart overflows the
+       unwrap hold register.
+     - medium
+     - Only good beats access the memories, so a misplaced TLAST beat and any
+       beat after bin 1023 make no access. Outputs that already left stand.
+     - ``protocol`` (early TLAST on an even and an odd bin, two in a row, an
+       overlong sweep); an assertion in ``unwrap_memory`` that no write is
+       lost.
+   * - R8
+     - About 37,000 cells are 0.35 to 0.43 mm2. At 45% of the free area and
+       1.6:1 the core would be narrower than three macros.
+     - high
+     - Utilisation stays defined over the core outside the macros and halos.
+       The aspect ratio is the nearest to 1.6:1 that leaves workable
+       channels, from the first synthesis.
+     - Floorplan derivation in the specification; the CI floorplan check.
+   * - R9
+     - About 101 south pins in one 45 um channel mouth are more than its met2
+       tracks.
+     - medium
+     - APB pins in one south channel, scan, clk and rst_n in the other, soft
+       blockages over the channels.
+     - Global-route congestion at both mouths in the runs table.
+   * - R10
+     - Two gate levels and a 2 mm trunk give 3.8 to 4.4 ns of insertion delay
+       at ss, over the 3.5 ns limit.
+     - medium
+     - One gate level at the root, clock entry in the channel nearer the
+       centre, a trunk of large buffers on met3 and met4.
+     - The project's skew and insertion script after the clock tree.
+   * - R11
+     - In shift mode the draft limits gave ``apb_clk`` 0.37 ns of setup
+       uncertainty, under the requirement's 0.6 ns.
+     - medium
+     - A shift-mode entry for ``apb_clk`` at 0.6 ns was added before the
+       limits were locked.
+     - ``signoff validate`` on the limits; the early sign-off run in CI.
+   * - R12
+     - The ECO revision includes the base limits, and a later entry cannot
+       tighten an included one, so an ECO SDC left at 40 ps and 1.5 ns would
+       pass.
+     - medium
+     - The ECO's 60 ps and 1.0 ns stand in its own SDC, and a short own check
+       holds that SDC to them.
+     - The ECO SDC check (production revision).
+   * - R13
+     - ``cells = 74000`` would let a 111,000-cell netlist pass the size
+       check.
+     - low
+     - None. It is a ceiling at twice the estimate because synthesis settings
+       alone move the count by half. The size target is met through W and
+       reported against 37,000.
+     - Cell count of each synthesis in the runs table.
+   * - R14
+     - Skew and insertion delay are not goals in the limits, and sign-off's
+       figures count only the level's own registers, not the SRAM clock pins.
+     - low
+     - None in the limits. The project's own script measures both over every
+       sink.
+     - The project's skew and insertion script, seen to fail once.
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A fade that moves along range. Bin k is good in the last sweep and
+       faded now, bin k+1 the reverse. Testing only the stored quality lets
+       bin k pass its noisy increment to bin k+1, which then anchors a whole
+       turn off and keeps the error with good quality.
+     - high
+     - The increment of bin k is used only where both its stored and its
+       present quality reach the threshold. The present compare is made in
+       stage 17, ahead of the d_used loop.
+     - ``fades`` (moving fade), against the model.
+   * - S2
+     - A capture request that reaches the core while bin 0 is in flight is
+       applied to part of the pipeline only, so the baseline stays old while
+       the unwrap memory is cleared.
+     - medium
+     - The capture decision is sampled once at bin 0 and travels with every
+       beat. THRESHOLD and SCALE copies switch on bin 0.
+     - ``gaps`` (capture requested mid-sweep before a no-gap boundary).
+   * - S3
+     - With a toggle request, an APB reset alone after an odd number of
+       captures looks like a new request to the core, which overwrites the
+       baseline.
+     - high
+     - The capture request is a four-phase level. Only a request seen high
+       with the acknowledge low starts a capture, so a reset can only withdraw
+       it.
+     - ``apb_reset`` (after 0, 1 and 2 captures the baseline survives).
+   * - S4
+     - A capture sweep that ends with a protocol error leaves a baseline from
+       two captures and nothing says whether it is valid.
+     - medium
+     - Baseline valid clears when a capture sweep starts and sets only after
+       an error-free sweep that ends on bin 1023. After an error the next
+       sweep captures again.
+     - ``capture`` (capture sweep with an early TLAST).
+   * - S5
+     - After a TVALID gap the later beats of the sweep are counted one bin
+       low but still write the previous-trace and unwrap memories, which
+       leaves a one-turn error in later valid sweeps.
+     - high
+     - Every beat from the first error to the end of the sweep makes no
+       memory access, so both memories keep the last good sweep.
+     - ``protocol`` (TVALID gap, then the outputs of the next good sweeps).
+   * - S6
+     - A second configuration write during the handshake has no defined
+       outcome and can be lost or sampled while it changes.
+     - medium
+     - Settings go from a holding register frozen until the acknowledge
+       falls. A write meanwhile completes and marks the registers pending,
+       and the latest values follow in a new transfer.
+     - ``registers`` (back-to-back THRESHOLD and SCALE writes).

@@ -1,0 +1,321 @@
+========================
+Shimoni-SE verification
+========================
+
+We verify ``shimoni`` by replaying generated cases in the testbench
+(``tb/shimoni_tb.sv``) and comparing every output beat and every APB transfer
+with a bit-exact reference model. The model is written from the Shimoni-SE
+specification and the Shimoni-SE interface alone and shares no code with the
+RTL. A generator drives the model with a stream and a list of register
+transfers and writes both, with the expected results, into one folder per run
+under ``tests/cases``. The testbench reads them with ``$readmemh``.
+
+Reference model
+===============
+
+``model/shimoni_model.py`` has one function for each step of the
+specification's Function section (``conjugate_product``, ``normalise``,
+``cordic``, ``quality``, ``anchor``, ``slope_sum``, ``scale_strain``), so each
+can be checked against its formula on its own. The class ``Engine`` is clocked
+once for every rising edge of ``clk``. It applies the stream contract
+(acceptance, dropping after a core reset, gap and length errors, good beats),
+samples the settings, the capture decision and baseline valid at bin 0 of
+every sweep, and keeps the base, previous-trace and unwrap memories bin by
+bin. Only good beats read or write them. Every accepted beat gets its output
+word and its output cycle, 34 cycles after its input cycle, and a core reset
+removes the outputs that are still in the pipeline.
+
+The memories start unknown. A word that no capture has written is held as
+``None``, and the engine raises ``Unpredictable`` when an output that is not
+zeroed would depend on one. Outputs are zero until a capture, so a correct
+case never hits it. The engine raises the same exception when the documents
+leave the result open, and the generator must then change the case:
+
+* a TLAST beat within four cycles after ``rst_n`` rises, which may or may not
+  end the dropping;
+* a change of THRESHOLD or SCALE between two sweeps that start fewer than 34
+  cycles apart, because a stage can then take the later sweep's copy.
+
+A read of the unwrap memory fewer than eight cycles after the previous write
+of the same bin (a sweep of seven beats or fewer followed at once by the next)
+returns unknown, because the read at stage 15 can then come before the write
+at stage 20 or its one cycle in the hold register.
+
+Where the documents are open, the model reads them as follows. A good capture
+sweep sets baseline valid and consumes the capture request at the edge that
+takes its TLAST, so a sweep that follows with no gap is a measured sweep.
+TVALID low after bin 1023 without TLAST is not a gap error, and the next beat
+is a length error.
+
+Two statements of the specification do not follow from its formulas, and the
+model keeps to the formulas. Under step 9, SCALE = 48 gives 0.498 times the
+phase slope, not 0.996. The sum of step 8 is the slope times 680, which is
+half of the sum of w^2, so unity needs SCALE = 96. The quality of a product
+never exceeds 248 (e = 31 only for a product of 2^31 with no imaginary part,
+where c = 0), so the clip at 255 in step 3 is never reached. Only a capture
+writes 255, into the unwrap memory.
+
+Self-checks
+===========
+
+``python3 tests/test_model.py`` runs the checks below, prints the numbers of
+passed and failed checks as its last line and exits non-zero on any failure.
+The moving-fade check was seen to fail against a copy of the model whose
+step 4 takes the increment of a bin that fades now, and the wrap check against
+a copy whose step 8 leaves out the 24-bit wrap of the differences.
+
+=======================================================  ============================================================
+check                                                    what it shows
+=======================================================  ============================================================
+``cordic_phase_within_four_lsb``                         phase of 20,000 random and edge-case vectors within 4 LSB
+                                                         of ``atan2``
+``quality_is_eighths_of_an_octave``                      q within 1 of floor(8 log2 of the product level), 0 for a
+                                                         zero product, 248 at full scale
+``pure_phase_slope_gives_expected_strain``               a slope built over four sweeps gives 680 x slope x SCALE /
+                                                         2^16 within 1, edge bins are zero, latency is 34
+``wrap_through_128_turns_gives_no_false_strain``         an engine started 127 turns up gives the same outputs as
+                                                         one started at 0 while its bins pass 2^23
+``faded_bin_recovers``                                   a bin faded for one sweep under a steady strain rate gives
+                                                         the outputs of the unfaded run from the next sweep on
+``fade_moving_along_range_keeps_neighbour_on_its_turn``  bin 701 faded, then bin 700 faded while 701 recovers gives
+                                                         the outputs of the unfaded run, and a step 4 that passes on
+                                                         the faded bin's increment does not
+``errored_sweep_leaves_memory_after_the_error``          an early TLAST and a TVALID gap leave the memories of the
+                                                         later bins untouched
+``outputs_zero_until_capture_and_after_core_reset``      zero before a capture and after a core reset, dropping up
+                                                         to the first TLAST, sweep count cleared
+``unknown_memory_is_refused``                            an output that depends on unwritten memory raises
+                                                         ``Unpredictable``
+=======================================================  ============================================================
+
+Case generator
+==============
+
+``python3 tests/generate_cases.py`` writes every run into ``tests/cases``
+(names of runs on the command line limit it to those). Each run has its own
+seed, so the files come out identical every time. With ``--check`` the
+generator writes into a temporary folder, compares with the committed files
+and exits non-zero on any difference. The files carry a header line naming
+the generator and are not edited by hand.
+
+For each run the generator builds the stream and the transfers, and then
+clocks the engine over the stream and the 64-cycle drain. It places each
+transfer in time with the testbench's clocks (``clk`` 12.207 ns, ``apb_clk``
+20 ns, both low at time 0). A transfer begins at the first ``apb_clk`` edge
+after its start cycle and after the previous one has ended, and we allow it
+four ``apb_clk`` edges, three more for the first transfer after an APB reset.
+The documents leave the crossing times open within bounds, so every effect of
+a transfer or a reset is given a window and the generator keeps the cases out
+of it:
+
+===================================================  =====================================  ==================================
+event                                                window, in ``clk`` cycles               kept out of the window
+===================================================  =====================================  ==================================
+THRESHOLD or SCALE write, APB reset, core reset      to 256 after the end                    bin 0 of every measured sweep
+capture request, APB reset                           to 64 after the end                     bin 0 of every sweep
+core event seen on the APB side                      40 after the event                      STATUS and SWEEP_COUNT reads
+capture finished, CAPTURE_BUSY cleared               100 after TLAST                         reads, CTRL writes, core resets
+===================================================  =====================================  ==================================
+
+The generator stops with an error when a case breaks one of these rules, when
+a W1C meets an error event, or when a CTRL write could see CAPTURE_BUSY or
+CORE_RESET change. A read can be marked to tolerate a window, and the
+uncertain bits are then left out of its compare mask. Only one read in all
+runs uses that (STATUS right after a core reset, with CORE_RESET masked).
+
+The generator also checks the purpose of every run against the model. It
+names the sweeps that must capture, those that must give a non-zero strain,
+those that must give zero strain with a non-zero quality, and the bins that
+must be faded. For a settings change it forks the engine at bin 0 of the
+sweep that should use the new values, replays that sweep with the old values,
+and requires different outputs, so the case proves that the core got the new
+values.
+
+Case files
+==========
+
+One folder per run holds four files of one hex word per line, after one
+header line that starts with ``//``. Cycle numbers count rising edges of
+``clk`` from 0 at the first edge of the run.
+
+``stream.hex`` has one line per cycle, sampled at that cycle's edge. The run
+ends after the last line and a drain of 64 cycles with TVALID low and
+``rst_n`` as on the last line. While TVALID is low the data bits are random in
+the gaps and protocol runs.
+
+========  ===================
+bits      field
+========  ===================
+34        ``rst_n``
+33        ``s_axis_tlast``
+32        ``s_axis_tvalid``
+31:0      ``s_axis_tdata``
+========  ===================
+
+``apb.hex`` has one line per operation in order, and ends with kind 0xF. An
+operation begins at the first ``apb_clk`` edge after its start cycle and after
+the previous operation has finished. The testbench holds ``apb_rst_n`` low for
+the first four ``apb_clk`` cycles of every run before the first line.
+
+========  ===============================================================================
+bits      field
+========  ===============================================================================
+159:136   start cycle
+135:132   kind: 1 write, 2 read, 3 APB reset (``apb_rst_n`` low for pwdata cycles), 0xF end
+131:128   flags: bit 0 expected ``pslverr``, bit 1 check ``pslverr``, bit 2 check ``prdata``
+127:120   ``paddr``
+119:88    ``pwdata``, or the reset length
+87:56     expected ``prdata``
+55:24     ``prdata`` compare mask
+23:0      zero
+========  ===============================================================================
+
+``expect.hex`` has one line per output beat in order, and ends with a line of
+all F. ``m_axis_tvalid`` must be low at every other edge.
+
+========  ============================================================
+bits      field
+========  ============================================================
+95:72     cycle at which ``m_axis_tvalid`` is sampled high
+71:48     cycle at which the input beat was sampled
+47:33     zero
+32        ``m_axis_tlast``
+31:0      ``m_axis_tdata``
+========  ============================================================
+
+``params.hex`` has five lines. Line 0 holds W (16) in bits 31:24 and the
+number of lines of ``stream.hex`` in bits 23:0. Lines 1 to 4 are the start and
+end cycles of the busy window and of the idle window, and are 0 except in the
+workload run.
+
+Runs
+====
+
+Every run starts with ``rst_n`` low for 8 cycles and one TLAST beat at cycle
+16 that ends the dropping. Together the runs take 159,833 cycles plus the
+drains, and the longest takes 23,549.
+
+==============  ========  ====================================================================
+run             cycles    content
+==============  ========  ====================================================================
+workload        20,201    A capture and ten measured sweeps of 1,024 beats every 1,280
+                          cycles. The fibre has a smooth level along range with six weak
+                          bins, a random baseline phase, two strain bumps that grow from sweep
+                          to sweep and a common phase drift. Bin 250 fades in sweep 4 and bin
+                          251 in sweep 5. Then 6,000 cycles with the stream stopped and a
+                          register read or write every 48 cycles.
+gaps            13,227    Sweeps with gaps of 0, 1, 2, 3 and 256 cycles. Gaps of 1 and 3
+                          cycles make an unwrap write meet a read on its bank. THRESHOLD and
+                          SCALE written mid-sweep apply from the next sweep, which follows
+                          with no gap. A capture request written two cycles after bin 0 of a
+                          sweep captures the next sweep, and a measured sweep follows the
+                          capture with no gap.
+capture         17,530    Two sweeps of random samples without a baseline leave arbitrary
+                          memory content. A capture, then the captured trace twice (zero
+                          strain). Three strained sweeps, a recapture and its trace again
+                          (zero strain). A capture sweep with TLAST on bin 700, after which
+                          STATUS shows BASELINE_VALID 0 and CAPTURE_BUSY 1, and the next
+                          sweep captures again.
+wrap            23,549    A ramp of 0.46 turn per sweep with a small strain. After the capture
+                          and two full sweeps, 300 sweeps of 64 beats (TLAST on bin 63, a
+                          length error) carry bins 0 to 62 through +2^23 to about 139 turns.
+                          Short sweeps keep the run short, and their good beats update the
+                          memories like any other. Every output of bins 7 to 54 must stay
+                          within 3 of the expected strain.
+fades           12,667    A steady strain rate. Bin 300 fades for one sweep and recovers. One
+                          fade moves down in range (bins 701, 700, 699 in sweeps 5 to 7) and
+                          one moves up (900, 901, 902). A faded sample is weak and almost
+                          opposite in phase, so a wrong step 4 would move its recovering
+                          neighbour by a turn.
+core_reset      16,389    Three core resets in mid-traffic, after 0, 1 and 2 captures and
+                          after configuration writes. During a reset STATUS shows CORE_RESET,
+                          a capture request answers PSLVERR, and a THRESHOLD write completes
+                          and is used by a later measured sweep. A register access and a beat
+                          in the first cycle after ``rst_n`` rises. The rest of the sweep is
+                          dropped and outputs stay zero until a new capture. Before the third
+                          reset a capture is requested, and the first sweep after it captures.
+apb_reset       17,029    Five APB resets in mid-traffic: before any capture, after one
+                          capture, with a capture request pending (it is withdrawn and no
+                          capture follows), after two captures with a SCALE transfer under
+                          way, and during a capture sweep (it completes and sets
+                          BASELINE_VALID). A read in the first APB cycle after a reset returns
+                          the default. The stream and the baseline run on, and the defaults
+                          apply from the next sweep.
+protocol        16,554    The fibre turns 0.35 turn a sweep, so the bins that an errored sweep
+                          leaves alone land one turn off in the next good sweep. This shows
+                          that they kept the phase and trace of the last good sweep. Early
+                          TLAST on bins 600 and 601 with bin 0 at once, early TLASTs on bins
+                          400 and 300 in a row, an overlong sweep (two beats after bin 1023),
+                          a one-cycle TVALID gap after bin 500, and a five-cycle gap followed
+                          by an early TLAST (only GAP_ERROR is set). STATUS after each, W1C of
+                          each bit and a write of 0.
+extremes        11,769    Full-scale corners in I and Q, zero samples and a zero baseline.
+                          Regions that turn in opposite senses build steps that saturate the
+                          scaler both ways at SCALE = 0xFFFF. Output quality 0 and 248,
+                          THRESHOLD 0 (nothing fades) and 255 (everything fades), SCALE 0.
+registers       10,278    ID and every reset value, PSLVERR for unmapped addresses,
+                          ``paddr[1:0]`` not 0, writes to ID and SWEEP_COUNT and a capture
+                          while busy. Writes of CTRL with bit 0 clear and of STATUS answer no
+                          error. Unused bits read 0. W1C of each error bit, SWEEP_COUNT after
+                          each sweep, and two SCALE and two THRESHOLD writes back to back, of
+                          which the later values reach the core.
+==============  ========  ====================================================================
+
+The review cases are covered as follows.
+
+==============================================================  ======================
+case                                                            run
+==============================================================  ======================
+bin 0 after a gap and after none                                gaps
+random memory contents, then a capture                          capture
+wrap through 128 turns                                          wrap
+a faded sweep, then recovery                                    fades, workload
+settings at a boundary with no gap                              gaps
+each reset alone in mid-traffic, access in the first cycle      core_reset, apb_reset
+early TLAST, two in a row, overlong sweep                       protocol
+the moving fade                                                 fades, workload
+capture request while the sweep marker is in flight             gaps
+APB reset after one capture                                     apb_reset
+capture sweep with a protocol error                             capture
+beats after a TVALID gap                                        protocol, registers
+second configuration write during the handshake                 registers, apb_reset
+==============================================================  ======================
+
+Workload figures
+================
+
+The generator prints one line per run with its cycles, sweeps, output beats,
+non-zero output words, the strain range and the number of register transfers,
+and the number of reads with a partial mask. For the workload it prints the
+windows that ``params.hex`` gives for the power measurement:
+
+* busy, from bin 0 of the first measured sweep (cycle 1,657) to the output of
+  its last beat (cycle 14,234), with the engine at its sustained duty of
+  1,024 beats in 1,280 cycles;
+* idle, from 100 cycles after the last output (cycle 14,334) to the end of the
+  stream (cycle 20,201), with the stream stopped and register transfers
+  running.
+
+The ten measured sweeps give 10,090 non-zero output words with strains from
+-271 to 325.
+
+Not covered
+===========
+
+* The exact cycle at which a setting, a capture request or a status change
+  crosses between the clocks. The cases keep 64 to 256 cycles away from it,
+  so the 40-cycle bound given in the interface (Where requests meet) is not
+  tested at its edge.
+* A sticky error set in the same APB cycle as its W1C, and a read of
+  SWEEP_COUNT while it changes.
+* SWEEP_COUNT wrapping past 65,535.
+* A settings change next to a sweep shorter than the pipeline, and sweeps of
+  seven beats or fewer followed at once by another.
+* A TLAST beat within four cycles after ``rst_n`` rises.
+* A core or APB reset after an odd number of error events. The documents do
+  not say whether the error crossings then show a stale error, so no run has
+  a protocol error before a reset.
+* Both resets together, other than at the start of every run.
+* The clock gates are checked only through the function, for example bin 0
+  after a long gap. Their enables are not observed.
+* Test mode and the scan chains.
