@@ -67,7 +67,8 @@
       "+test=apb_reset",
       "+test=protocol",
       "+test=extremes",
-      "+test=registers"
+      "+test=registers",
+      "+test=precision"
     ]
   },
   "spec": "doc/specification.rst",

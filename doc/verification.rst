@@ -259,6 +259,10 @@ registers       10,278    ID and every reset value, PSLVERR for unmapped address
                           error. Unused bits read 0. W1C of each error bit, SWEEP_COUNT after
                           each sweep, and two SCALE and two THRESHOLD writes back to back, of
                           which the later values reach the core.
+precision       7,111     Bins 200 to 711 turn by half a turn a sweep, within 20 LSB either
+                          side, so an increment that is a few LSB off moves a bin by a whole
+                          turn. SCALE = 0xFFFF passes the slope sum through almost unscaled,
+                          so every LSB of the anchored phase shows in the strain.
 ==============  ========  ====================================================================
 
 The review cases are covered as follows.

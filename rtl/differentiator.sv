@@ -65,15 +65,10 @@ module differentiator
 
   assign in_ok = in_valid && in_tag.good;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_ok <= '0;
-    end else begin
-      history_ok <= {history_ok[Window-3:0], in_ok};
-    end
-  end
-
+  // The window flags have no reset. After a core reset the newest bin must
+  // reach Window - 1 again, and by then every entry has been refilled.
   always_ff @(posedge clk) begin
+    history_ok <= {history_ok[Window-3:0], in_ok};
     history_phase[0] <= unwrapped;
     history_quality[0] <= quality;
     for (int i = 1; i < Window - 1; i++) begin

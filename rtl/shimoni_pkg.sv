@@ -1,4 +1,4 @@
-// Shared widths and the per-beat tag
+// Common widths and the per-beat tag
 package shimoni_pkg;
 
   localparam int BinBits = 10;

@@ -119,6 +119,8 @@ module unwrapper
   end
 
   // prediction and re-anchoring
+  // A faded bin 0 keeps U[0]. We route it through the non-loop input of the
+  // recursion, so the loop itself stays one adder and a 2:1 mux.
   logic [23:0] prediction;
   logic [15:0] anchor_offset;
   logic [23:0] anchor;

@@ -1038,6 +1038,33 @@ def registers(run):
     run.read(SWEEP_COUNT, at=run.now - 100)
 
 
+def precision(run):
+    fibre = Fibre(run.rng, near=12000, far=5000)
+    start(run)
+    run.write(SCALE, 0xFFFF)
+    run.idle(200)
+
+    # Bins 200 to 711 turn by close to half a turn a sweep, within 20 LSB
+    # either side, so that an error of a few LSB in the increment moves a bin
+    # by a whole turn. SCALE = 0xFFFF passes the slope sum through almost
+    # unscaled, so every LSB of the anchored phase shows in the strain.
+    offsets = [((k * 7) % 41 - 20) / 65536 for k in range(model.SWEEP_BINS)]
+
+    def phase(n):
+        strain = [a + b for a, b in zip(bump(350, 50, 0.0002 * n), bump(850, 30, -0.0003 * n))]
+        slope = integrate(strain)
+        return [slope[k] + (n * (0.5 + offsets[k]) if 200 <= k < 712 else 0.01 * n)
+                for k in range(model.SWEEP_BINS)]
+
+    capture(run, fibre.trace())
+    run.idle(300)
+    for n in range(1, 5):
+        first = measured(run, fibre.trace(phase(n)), after=300)
+        run.expect(first, "measured")
+    run.read(STATUS)
+    run.idle(50)
+
+
 RUNS = {
     "workload": (workload, 11),
     "gaps": (gaps, 12),
@@ -1049,6 +1076,7 @@ RUNS = {
     "protocol": (protocol, 18),
     "extremes": (extremes, 19),
     "registers": (registers, 20),
+    "precision": (precision, 21),
 }
 
 
