@@ -1,7 +1,8 @@
 // Exact product x * conj(y) of two {Q, I} words.
-// Each 16x16 product is split by the high and low byte of y: stage 3 holds the
-// eight 16x8 partial products, stage 4 the four full products, and stage 5 the
-// real and imaginary sums.
+// Each 16x16 product is split by the four nibbles of y: stage 3 holds the
+// sixteen 16x4 partial products, stage 4 the four full products, and stage 5
+// the real and imaginary sums. Nibbles keep stage 3 to four adder rows, which
+// leaves room for the bank select that feeds it.
 module conj_multiplier
   import shimoni_pkg::*;
 (
@@ -19,20 +20,23 @@ module conj_multiplier
   output logic signed [32:0]  im
 );
 
-  // operand split
+  // operand split, the top nibble of y signed
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
-  logic signed [7:0]  y_i_high;
-  logic signed [7:0]  y_q_high;
-  logic signed [8:0]  y_i_low;
-  logic signed [8:0]  y_q_low;
+  logic signed [4:0]  y_i_nibble [4];
+  logic signed [4:0]  y_q_nibble [4];
 
   assign x_i = x[15:0];
   assign x_q = x[31:16];
-  assign y_i_high = y[15:8];
-  assign y_q_high = y[31:24];
-  assign y_i_low = {1'b0, y[7:0]};
-  assign y_q_low = {1'b0, y[23:16]};
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      y_i_nibble[n] = {1'b0, y[4*n +: 4]};
+      y_q_nibble[n] = {1'b0, y[16 + 4*n +: 4]};
+    end
+    y_i_nibble[3] = {y[15], y[15:12]};
+    y_q_nibble[3] = {y[31], y[31:28]};
+  end
 
   // valid pipeline
   logic valid_partial;
@@ -52,26 +56,20 @@ module conj_multiplier
 
   // stage 3, partial products
   beat_tag_t          tag_partial;
-  logic signed [23:0] ii_high;
-  logic signed [24:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [24:0] qq_low;
-  logic signed [23:0] qi_high;
-  logic signed [24:0] qi_low;
-  logic signed [23:0] iq_high;
-  logic signed [24:0] iq_low;
+  logic signed [20:0] ii_part [4];
+  logic signed [20:0] qq_part [4];
+  logic signed [20:0] qi_part [4];
+  logic signed [20:0] iq_part [4];
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       tag_partial <= in_tag;
-      ii_high <= x_i * y_i_high;
-      ii_low <= x_i * y_i_low;
-      qq_high <= x_q * y_q_high;
-      qq_low <= x_q * y_q_low;
-      qi_high <= x_q * y_i_high;
-      qi_low <= x_q * y_i_low;
-      iq_high <= x_i * y_q_high;
-      iq_low <= x_i * y_q_low;
+      for (int n = 0; n < 4; n++) begin
+        ii_part[n] <= x_i * y_i_nibble[n];
+        qq_part[n] <= x_q * y_q_nibble[n];
+        qi_part[n] <= x_q * y_i_nibble[n];
+        iq_part[n] <= x_i * y_q_nibble[n];
+      end
     end
   end
 
@@ -85,10 +83,10 @@ module conj_multiplier
   always_ff @(posedge clk) begin
     if (valid_partial) begin
       tag_product <= tag_partial;
-      product_ii <= (32'(ii_high) <<< 8) + 32'(ii_low);
-      product_qq <= (32'(qq_high) <<< 8) + 32'(qq_low);
-      product_qi <= (32'(qi_high) <<< 8) + 32'(qi_low);
-      product_iq <= (32'(iq_high) <<< 8) + 32'(iq_low);
+      product_ii <= (32'(ii_part[3]) <<< 12) + (32'(ii_part[2]) <<< 8) + (32'(ii_part[1]) <<< 4) + 32'(ii_part[0]);
+      product_qq <= (32'(qq_part[3]) <<< 12) + (32'(qq_part[2]) <<< 8) + (32'(qq_part[1]) <<< 4) + 32'(qq_part[0]);
+      product_qi <= (32'(qi_part[3]) <<< 12) + (32'(qi_part[2]) <<< 8) + (32'(qi_part[1]) <<< 4) + 32'(qi_part[0]);
+      product_iq <= (32'(iq_part[3]) <<< 12) + (32'(iq_part[2]) <<< 8) + (32'(iq_part[1]) <<< 4) + 32'(iq_part[0]);
     end
   end
 
