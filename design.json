@@ -68,7 +68,8 @@
       "+test=protocol",
       "+test=extremes",
       "+test=registers",
-      "+test=precision"
+      "+test=precision",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,13 +47,9 @@ takes its TLAST, so a sweep that follows with no gap is a measured sweep.
 TVALID low after bin 1023 without TLAST is not a gap error, and the next beat
 is a length error.
 
-Two statements of the specification do not follow from its formulas, and the
-model keeps to the formulas. Under step 9, SCALE = 48 gives 0.498 times the
-phase slope, not 0.996. The sum of step 8 is the slope times 680, which is
-half of the sum of w^2, so unity needs SCALE = 96. The quality of a product
-never exceeds 248 (e = 31 only for a product of 2^31 with no imaginary part,
-where c = 0), so the clip at 255 in step 3 is never reached. Only a capture
-writes 255, into the unwrap memory.
+The quality of a product never exceeds 248 (e = 31 only for a product of 2^31
+with no imaginary part, where c = 0), so the clip at 255 in step 3 is never
+reached. Only a capture writes 255, into the unwrap memory.
 
 Self-checks
 ===========
@@ -192,7 +188,7 @@ Runs
 ====
 
 Every run starts with ``rst_n`` low for 8 cycles and one TLAST beat at cycle
-16 that ends the dropping. Together the runs take 159,833 cycles plus the
+16 that ends the dropping. Together the runs take 175,235 cycles plus the
 drains, and the longest takes 23,549.
 
 ==============  ========  ====================================================================
@@ -259,11 +255,33 @@ registers       10,278    ID and every reset value, PSLVERR for unmapped address
                           error. Unused bits read 0. W1C of each error bit, SWEEP_COUNT after
                           each sweep, and two SCALE and two THRESHOLD writes back to back, of
                           which the later values reach the core.
-precision       7,111     Bins 200 to 711 turn by half a turn a sweep, within 20 LSB either
+precision       7,047     Bins 200 to 711 turn by half a turn a sweep, within 20 LSB either
                           side, so an increment that is a few LSB off moves a bin by a whole
                           turn. SCALE = 0xFFFF passes the slope sum through almost unscaled,
                           so every LSB of the anchored phase shows in the strain.
+corners         8,995     Exact samples at the boundaries of steps 2 to 5, with THRESHOLD 139
+                          and SCALE = 0xFFFF over a capture and six sweeps. CORDIC magnitudes
+                          exactly at each level step T_j and one below it, each the lowest
+                          quality of its window. Qualities of exactly THRESHOLD and one below,
+                          now and stored. Bins 0 to 2 fade and recover while bin 1023 turns by
+                          -0.3 turn a sweep. Product parts of exactly -2^e (e = 20 to 23 and
+                          30). Recovering bins whose change differs from the neighbour's
+                          increment by 0.47 to 0.499 turn, and increments of exactly half a
+                          turn next to a much weaker product.
 ==============  ========  ====================================================================
+
+The corners run depends on the state that earlier sweeps leave in the memories.
+The generator therefore feeds each sweep to a second engine as it builds the
+next one, places every recovering bin's phase at a chosen distance from its
+prediction, and checks that each constructed bin lands where intended. The
+second engine must then agree with the simulation of the whole stream. The run
+was seen to fail against copies of the RTL with a level compare of ``>`` for
+``>=``, T_6 one lower, a fade compare of ``<=`` for ``<`` (present or stored),
+a faded bin 0 that follows the fade path, a bin 0 that keeps the increment of
+the previous sweep's last bin, and an exponent taken from the one's complement
+of a negative part. None of the other runs catches these, except the present
+fade compare (extremes) and the level compare (four runs, with one or two
+words each).
 
 The review cases are covered as follows.
 

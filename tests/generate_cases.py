@@ -4,6 +4,7 @@
 import argparse
 import copy
 import filecmp
+import itertools
 import math
 import random
 import sys
@@ -1065,6 +1066,262 @@ def precision(run):
     run.idle(50)
 
 
+# corner samples
+CORDIC_GAIN = 1.64676
+
+
+def polar(amplitude, turns):
+    angle = 2 * math.pi * turns
+    return tuple(max(-32768, min(32767, round(amplitude * value))) for value in (math.cos(angle), math.sin(angle)))
+
+
+def turns_of(sample):
+    return math.atan2(sample[1], sample[0]) / (2 * math.pi)
+
+
+def product_terms(x, reference):
+    """Normalised product, exponent, phase and magnitude of x times the conjugate of reference."""
+    xn, yn, e = model.normalise(*model.conjugate_product(x, reference))
+    phase, magnitude = model.cordic(xn, yn)
+    return xn, yn, e, phase, magnitude
+
+
+def level_sample(base, turns, magnitude, exponent):
+    """A sample whose product with base has exactly this exponent and CORDIC magnitude."""
+    radius = magnitude / (4 * CORDIC_GAIN) * 2 ** (exponent - 14) / math.hypot(*base)
+    centre = polar(radius, turns_of(base) + turns)
+    for size in range(64):
+        for di in range(-size, size + 1):
+            for dq in range(-size, size + 1):
+                x = (centre[0] + di, centre[1] + dq)
+                if max(abs(di), abs(dq)) == size and product_terms(x, base)[2:5:2] == (exponent, magnitude):
+                    return x
+    raise CaseError(f"corners: no sample reaches magnitude {magnitude} at exponent {exponent}")
+
+
+def quality_sample(base, turns, quality):
+    """The weakest sample at this phase whose quality against base is exactly quality."""
+    amplitude = 0.9 * 2 ** (quality / 8) / math.hypot(*base)
+    for _ in range(2000):
+        x = polar(amplitude, turns_of(base) + turns)
+        if model.measure(x, base)[1] == quality:
+            return x
+        amplitude *= 1.0005
+    raise CaseError(f"corners: no sample has quality {quality}")
+
+
+def increment_sample(previous, turns, low, high):
+    """A sample turned from previous whose product with it has a normalised y in [low, high]."""
+    amplitude = math.hypot(*previous)
+    for _ in range(2000):
+        x = polar(amplitude, turns_of(previous) + turns)
+        if low <= product_terms(x, previous)[1] <= high:
+            return x
+        amplitude *= 1.002
+    raise CaseError(f"corners: no increment of {turns} turn with y in [{low}, {high}]")
+
+
+def exponent_matters(x, base):
+    """True when normalising with one exponent less would change the phase or the quality."""
+    re, im = model.conjugate_product(x, base)
+    xn, yn, e = model.normalise(re, im)
+    phase, magnitude = model.cordic(xn, yn)
+    other_phase, other_magnitude = model.cordic(re >> (e - 15), im >> (e - 15))
+    return (phase, model.quality(e, magnitude)) != (other_phase, model.quality(e - 1, other_magnitude))
+
+
+class Tracker:
+    """The model fed with a run's sweeps while they are built, for cases that depend on stored state."""
+
+    def __init__(self, threshold, scale):
+        self.engine = model.Engine()
+        self.engine.configure(threshold, scale)
+        self.engine.feed([(0, 0)])
+        self.engine.idle(40)
+
+    def feed(self, samples, capture=False):
+        self.engine.request_capture(capture)
+        self.engine.feed(samples)
+        self.engine.idle(200)
+        return self.engine.sweeps[-1]
+
+    def stored(self, k):
+        return self.engine.unwrap[k]
+
+
+def corners(run):
+    threshold, scale = 139, 0xFFFF
+    fibre = Fibre(run.rng, near=10000, far=6000)
+    tracker = Tracker(threshold, scale)
+    start(run)
+    run.write(THRESHOLD, threshold)
+    run.write(SCALE, scale)
+    run.idle(200)
+
+    base, held = {}, {}
+    changes = defaultdict(dict)
+
+    def place(k, amplitude):
+        base[k] = held[k] = polar(amplitude, fibre.profile[k])
+
+    def fail(message):
+        raise CaseError(f"corners: {message}")
+
+    # Bins 0 to 2 fade in sweep 2 and recover in sweep 3, while bin 1023 turns by -0.3 turn a
+    # sweep. Carrying bin 1023's increment into bin 0 would move bins 0 to 2 by a turn.
+    for k in range(3):
+        place(k, 9000)
+        changes[2][k] = polar(3, fibre.profile[k] - 0.3)
+        changes[3][k] = polar(9000, fibre.profile[k] + 0.4)
+    place(1023, 8000)
+    for n in range(1, 7):
+        changes[n][1023] = polar(8000, fibre.profile[1023] - 0.3 * n)
+
+    # CORDIC magnitude exactly at a level step and one below. A weak baseline against a strong
+    # sample keeps the normalised products close together, so that an exact hit is near.
+    levels = {}
+    for n, (j, below) in enumerate(itertools.product(range(1, 12), (0, 1))):
+        k = 30 + 12 * n
+        place(k, 2 ** (23 + j / 8) / 24000)
+        held[k] = level_sample(base[k], 0.0 if j <= 6 else 0.125, model.LEVEL_STEPS[j - 1] - below, 23)
+        levels[k] = 8 * 23 + j - below
+
+    # a product part of exactly -2^e sets the exponent
+    def sensitive(candidates, reference):
+        for x in candidates:
+            if exponent_matters(x, reference):
+                return x
+        fail("no product of -2^e depends on its exponent")
+
+    powers = {}
+    for n, (e, imaginary) in enumerate(itertools.product((20, 21, 22, 23), (True, False))):
+        k = 300 + 12 * n
+        base[k] = (1 << (e - 15), 0)
+        smalls = range(3 + 5 * n, 1000)
+        held[k] = sensitive(((small, -32768) if imaginary else (-32768, small) for small in smalls), base[k])
+        powers[k] = e
+    base[396] = (0, -32768)
+    held[396] = sensitive(((-32768, small) for small in range(200, 3000)), base[396])
+    base[408], held[408] = (16384, 16384), (-32768, -32768)
+    powers.update({396: 30, 408: 30})
+    for k, e in powers.items():
+        re, im = model.conjugate_product(held[k], base[k])
+        if -(1 << e) not in (re, im) or product_terms(held[k], base[k])[2] != e:
+            fail(f"bin {k} has no product part of -2^{e}")
+
+    # quality exactly at THRESHOLD (good) and one below (faded) in sweep 2, stored for sweep 3
+    boundary = {436: threshold, 448: threshold - 1, 460: threshold, 472: threshold - 1}
+    for k, quality in boundary.items():
+        place(k - 1, 8000)
+        place(k, 1000)
+        held[k] = polar(9000, fibre.profile[k])
+        for n in (2, 3):
+            changes[n][k - 1] = polar(8000, fibre.profile[k - 1] - 0.3 * (n - 1))
+        changes[2][k] = quality_sample(base[k], 0.3, quality)
+        changes[3][k] = polar(9000, fibre.profile[k] + (0.6 if quality == threshold else -0.15))
+
+    # Recovering bins take the left neighbour's increment (bins 496 + 4i + 1 in sweep 3 and
+    # 496 + 4i + 3 in sweep 5). Their own change differs from it by 0.47 to 0.499 turn, so an
+    # error of 0.001 to 0.03 turn in the neighbour's increment moves them by a turn.
+    recoveries = {3: [], 5: []}
+    for i in range(64):
+        for offset in range(4):
+            place(496 + 4 * i + offset, fibre.amplitude[496 + 4 * i + offset])
+        for fade, offset in ((2, 1), (4, 3)):
+            k = 496 + 4 * i + offset
+            changes[fade][k] = polar(3, fibre.profile[k] + 0.45)
+            recoveries[fade + 1].append(k)
+
+    # Increments of exactly half a turn, where an error of two LSB in d moves a bin by a turn.
+    # The bin two places on is much weaker after normalisation, so that a CORDIC stage mixing
+    # in that beat's x would change d.
+    halves = []
+    for i in range(38):
+        k = 772 + 6 * i
+        place(k, 11300)
+        place(k + 2, 8200)
+        halves.append(k)
+
+    def recover(n):
+        for i, k in enumerate(recoveries[n]):
+            neighbour = k - 1
+            stored, stored_quality = tracker.stored(k)
+            if stored_quality >= threshold or tracker.stored(neighbour)[1] < threshold:
+                fail(f"bin {k} is not faded in the sweep before {n}, or its neighbour is")
+            if n == 3:
+                distance, low, high = 0.47 + 0.029 * i / 63, 2048, 4095
+                step = 0.02 + 0.015 * (i * 7 % 64) / 63
+            else:
+                distance, low, high = 0.499 - 0.029 * i / 63, -2048, -1
+                step = -0.004 - 0.008 * (i * 5 % 64) / 63
+            moved = increment_sample(held[neighbour], step, low, high)
+            increment = model.signed(model.measure(moved, held[neighbour])[0], 16)
+            prediction = (stored + increment) & model.MASK24
+            phase = (prediction + round(distance * 65536)) & model.MASK16
+            held[neighbour] = moved
+            held[k] = polar(fibre.amplitude[k], turns_of(base[k]) + phase / 65536)
+            phase, quality = model.measure(held[k], base[k])
+            landed = (phase - prediction) & model.MASK16
+            if min(quality, model.measure(moved, base[neighbour])[1]) < threshold \
+                    or not 0.47 * 65536 <= landed < 0x8000:
+                fail(f"bin {k} lands {landed} from its prediction in sweep {n}")
+
+    def halve():
+        for k in halves:
+            previous = held[k]
+            centre = polar(math.hypot(*previous), turns_of(previous) + 0.5)
+            for _ in range(10000):
+                x = (centre[0] + run.rng.randint(-40, 40), centre[1] + run.rng.randint(-40, 40))
+                if model.measure(x, previous)[0] == 0x8000:
+                    held[k] = x
+                    break
+            else:
+                fail(f"no increment of half a turn for bin {k}")
+
+    samples = fibre.trace(exact=base)
+    capture(run, samples)
+    tracker.feed(samples, capture=True)
+    run.idle(200)
+
+    last = None
+    for n in range(1, 7):
+        held.update(changes[n])
+        if n in recoveries:
+            recover(n)
+        if n in (4, 5):
+            halve()
+        samples = fibre.trace(exact=held)
+        first = measured(run, samples)
+        run.expect(first, "measured")
+        sweep = tracker.feed(samples)
+
+        # intended qualities
+        for k in recoveries.get(n + 1, ()):
+            run.expect(first, ("faded", k))
+        for k, quality in levels.items():
+            others = sweep.quality[k - model.HALF_WINDOW + 1:k] + sweep.quality[k + 1:k + model.HALF_WINDOW + 1]
+            if sweep.quality[k] != quality or min(others) <= quality \
+                    or model.split_output(sweep.words[k])[1] != quality:
+                fail(f"bin {k} does not set the window quality {quality} in sweep {n}")
+        if n == 2:
+            if any(sweep.quality[k] != quality for k, quality in boundary.items()):
+                fail("the boundary bins miss THRESHOLD")
+            if max(sweep.quality[:3]) >= threshold or sweep.phase[0] != last.phase[0]:
+                fail("bins 0 to 2 do not fade, or bin 0 does not keep its phase")
+        if n == 3 and min(sweep.quality[:3]) < threshold:
+            fail("bins 0 to 2 do not recover")
+        last = sweep
+    run.read(STATUS)
+    run.idle(50)
+
+    def same_as_tracker(simulation):
+        built = [(sweep.phase, sweep.quality, sweep.words) for sweep in tracker.engine.sweeps]
+        if built != [(sweep.phase, sweep.quality, sweep.words) for sweep in simulation.engine.sweeps]:
+            fail("the sweeps differ from those the cases were built on")
+
+    run.checks.append(same_as_tracker)
+
+
 RUNS = {
     "workload": (workload, 11),
     "gaps": (gaps, 12),
@@ -1077,6 +1334,7 @@ RUNS = {
     "extremes": (extremes, 19),
     "registers": (registers, 20),
     "precision": (precision, 21),
+    "corners": (corners, 22),
 }
 
 
