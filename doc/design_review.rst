@@ -22,7 +22,7 @@ Plan review
      - fix
      - covered by
    * - R1
-     - Sweeps arrive every 1,280 cycles and the pipeline drains in about 34,
+     - Sweeps arrive every 1,280 cycles and the pipeline drains in about 30,
        so every root gate is shut when bin 0 arrives. A registered enable
        would open the gated clock one edge late and bin 0 would never be
        captured.

@@ -40,7 +40,7 @@ port                   dir    width      clock     function
 Output stream
 =============
 
-Every accepted input beat gives one output beat exactly 26 + W/2 = 34 ``clk``
+Every accepted input beat gives one output beat exactly 26 + W/2 = 30 ``clk``
 edges later (the edge that samples it downstream), with the same TLAST. There
 is no back-pressure. ``m_axis_tdata`` is 0 whenever the specification's
 zeroing rules apply, and ``m_axis_tvalid`` is low in every other cycle.
@@ -64,7 +64,7 @@ offset   name         access  reset        fields
 0x00     ID           R       0x53480100   block identifier
 0x04     CTRL         W       0            bit 0 CAPTURE: write 1 to request a baseline capture
 0x08     THRESHOLD    RW      0x00000040   bits 7:0 fade threshold (quality units)
-0x0C     SCALE        RW      0x00000060   bits 15:0 strain scale, unsigned
+0x0C     SCALE        RW      0x0000030C   bits 15:0 strain scale, unsigned
 0x10     STATUS       R/W1C   see below    bit 0 BASELINE_VALID (R), bit 1 CAPTURE_BUSY (R),
                                            bit 2 CORE_RESET (R), bit 3 LENGTH_ERROR (W1C),
                                            bit 4 GAP_ERROR (W1C)

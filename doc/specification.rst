@@ -137,7 +137,7 @@ memory, for the next sweep.
 Step 8, least-squares slope
 ---------------------------
 
-The window has W bins (W even, 8 to 32; W = 16 in this revision, see Sizing).
+The window has W bins (W even, 8 to 32; W = 8 in this revision, see Sizing).
 The output for bin j uses bins j - W/2 + 1 to j + W/2 of the same sweep. With
 j0 = j - W/2 + 1 and the weights 2i - W + 1 on bin j0 + i, the sum is taken
 over the W/2 pairs p = 0 to W/2 - 1 that lie at equal distance from the
@@ -159,9 +159,10 @@ Step 9, scaler
 
 SCALE is an unsigned 16-bit register, and saturate24 clips to -2^23 and
 2^23 - 1. The weights 2i - W + 1 are twice the distance from the window's
-centre, so the least-squares slope is S_j / (W(W^2 - 1)/6), which is S_j / 680
-for W = 16. The reset value SCALE = 96 gives a strain of 96 * 680 * 2^-16 =
-0.996 times the phase slope in units of 2^-16 turn per bin.
+centre, so the least-squares slope is S_j / (W(W^2 - 1)/6), which is S_j / 84
+for W = 8. The reset value SCALE = 780 (0x30C) gives a strain of
+780 * 84 * 2^-16 = 0.9998 times the phase slope in units of 2^-16 turn per
+bin.
 
 Zeroed outputs
 --------------
@@ -197,9 +198,9 @@ sweep. The capture and baseline decisions then travel with every beat. THR and
 SCALE travel as a copy at each stage that uses them, and the copy at a stage is
 loaded when the sweep's bin 0 reaches it. So with sweeps back to back the tail
 of one sweep and the head of the next each use their own settings. A sweep
-shorter than the pipeline (34 beats) is always a protocol error, and a stage
+shorter than the pipeline (30 beats) is always a protocol error, and a stage
 can then give it the THRESHOLD or SCALE of the sweep after it. Such a sweep can
-still have valid outputs when it is 17 beats or longer, so its outputs are
+still have valid outputs when it is W + 1 beats or longer, so its outputs are
 exact only while the settings stay the same across it.
 
 Reference model
@@ -245,7 +246,7 @@ Latency
 
 Latency is counted from the rising edge of ``clk`` that samples an input beat
 to the rising edge at which the downstream block samples its output beat. It
-is 26 + W/2 = 34 cycles for W = 16. The specification's limit is 34 + W/2.
+is 26 + W/2 = 30 cycles for W = 8. The specification's limit is 34 + W/2.
 
 Pipeline
 ========
@@ -285,20 +286,20 @@ only when the stage before it is valid.
    * - 17 to 19
      - unwrapper: compare and difference, d_used loop, anchor and range recursion (U' at 19, written to the macro at edge 20)
      - ``unwrapper``
-   * - 20 to 27
+   * - 20 to 23
      - window fill (W/2 cycles)
      - ``differentiator``
-   * - 28 to 30
+   * - 24 to 26
      - pair differences, weights and sum tree, window minimum
      - ``differentiator``
-   * - 31 to 32
+   * - 27 to 28
      - scale product, round and saturate
      - ``scaler``
-   * - 33
+   * - 29
      - output register at the east edge
      - ``stream_output``
 
-Stage numbers from 20 on are for W = 16. The 8 cycles between 26 + W/2 and
+Stage numbers from 20 on are for W = 8. The 8 cycles between 26 + W/2 and
 the limit are in reserve. If two CORDIC iterations a cycle do not close after
 placement, one iteration a cycle uses exactly that reserve.
 
@@ -436,7 +437,7 @@ gate         section                                                     stages
              SRAM clocks
 ``arith``    conjugate multipliers, normalisers, CORDICs                  3-16
 ``unwrap``   unwrap memory control and SRAM clocks, unwrapper             14-19
-``back``     differentiator, scaler, output register                      20-33
+``back``     differentiator, scaler, output register                      20-29
 ===========  ==========================================================  ======
 
 A gate passes an edge whenever a register of its section holds a valid beat or

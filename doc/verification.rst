@@ -22,7 +22,7 @@ once for every rising edge of ``clk``. It applies the stream contract
 samples the settings, the capture decision and baseline valid at bin 0 of
 every sweep, and keeps the base, previous-trace and unwrap memories bin by
 bin. Only good beats read or write them. Every accepted beat gets its output
-word and its output cycle, 34 cycles after its input cycle, and a core reset
+word and its output cycle, 30 cycles after its input cycle, and a core reset
 removes the outputs that are still in the pipeline.
 
 The memories start unknown. A word that no capture has written is held as
@@ -33,7 +33,7 @@ leave the result open, and the generator must then change the case:
 
 * a TLAST beat within four cycles after ``rst_n`` rises, which may or may not
   end the dropping;
-* a change of THRESHOLD or SCALE between two sweeps that start fewer than 34
+* a change of THRESHOLD or SCALE between two sweeps that start fewer than 30
   cycles apart, because a stage can then take the later sweep's copy.
 
 A read of the unwrap memory fewer than eight cycles after the previous write
@@ -58,7 +58,11 @@ Self-checks
 passed and failed checks as its last line and exits non-zero on any failure.
 The moving-fade check was seen to fail against a copy of the model whose
 step 4 takes the increment of a bin that fades now, and the wrap check against
-a copy whose step 8 leaves out the 24-bit wrap of the differences.
+copies whose step 8 leaves out the 24-bit wrap of the differences or reads U'
+as signed. The slope check fails against copies with weights one higher, a
+latency of 26 + W, or bin W/2 - 1 zeroed, and the errored-sweep check against
+copies that zero one more output before the error or write the memories after
+it.
 
 =======================================================  ============================================================
 check                                                    what it shows
@@ -67,8 +71,9 @@ check                                                    what it shows
                                                          of ``atan2``
 ``quality_is_eighths_of_an_octave``                      q within 1 of floor(8 log2 of the product level), 0 for a
                                                          zero product, 248 at full scale
-``pure_phase_slope_gives_expected_strain``               a slope built over four sweeps gives 680 x slope x SCALE /
-                                                         2^16 within 1, edge bins are zero, latency is 34
+``pure_phase_slope_gives_expected_strain``               a slope built over four sweeps gives W(W^2 - 1)/6 x slope
+                                                         x SCALE / 2^16 within 1 at half of unity gain, edge bins
+                                                         are zero, latency is 26 + W/2
 ``wrap_through_128_turns_gives_no_false_strain``         an engine started 127 turns up gives the same outputs as
                                                          one started at 0 while its bins pass 2^23
 ``faded_bin_recovers``                                   a bin faded for one sweep under a steady strain rate gives
@@ -77,7 +82,8 @@ check                                                    what it shows
                                                          the outputs of the unfaded run, and a step 4 that passes on
                                                          the faded bin's increment does not
 ``errored_sweep_leaves_memory_after_the_error``          an early TLAST and a TVALID gap leave the memories of the
-                                                         later bins untouched
+                                                         later bins untouched, and the outputs turn zero exactly
+                                                         where the window reaches the error
 ``outputs_zero_until_capture_and_after_core_reset``      zero before a capture and after a core reset, dropping up
                                                          to the first TLAST, sweep count cleared
 ``unknown_memory_is_refused``                            an output that depends on unwritten memory raises
@@ -125,7 +131,12 @@ those that must give zero strain with a non-zero quality, and the bins that
 must be faded. For a settings change it forks the engine at bin 0 of the
 sweep that should use the new values, replays that sweep with the old values,
 and requires different outputs, so the case proves that the core got the new
-values.
+values. The wrap run also compares its strains with the expected ramp, and the
+extremes run requires both saturation values among its outputs. Every size
+that depends on W is taken from the model, so the cases follow a change of W.
+The wrap run was seen to fail against a model whose step 8 reads U' as signed,
+and the extremes run against a scaler that clips at -2^23 + 1 and with two
+turning sweeps fewer.
 
 Case files
 ==========
@@ -179,7 +190,7 @@ bits      field
 31:0      ``m_axis_tdata``
 ========  ============================================================
 
-``params.hex`` has five lines. Line 0 holds W (16) in bits 31:24 and the
+``params.hex`` has five lines. Line 0 holds W (8) in bits 31:24 and the
 number of lines of ``stream.hex`` in bits 23:0. Lines 1 to 4 are the start and
 end cycles of the busy window and of the idle window, and are 0 except in the
 workload run.
@@ -188,7 +199,7 @@ Runs
 ====
 
 Every run starts with ``rst_n`` low for 8 cycles and one TLAST beat at cycle
-16 that ends the dropping. Together the runs take 175,235 cycles plus the
+16 that ends the dropping. Together the runs take 181,379 cycles plus the
 drains, and the longest takes 23,549.
 
 ==============  ========  ====================================================================
@@ -216,8 +227,8 @@ wrap            23,549    A ramp of 0.46 turn per sweep with a small strain. Aft
                           and two full sweeps, 300 sweeps of 64 beats (TLAST on bin 63, a
                           length error) carry bins 0 to 62 through +2^23 to about 139 turns.
                           Short sweeps keep the run short, and their good beats update the
-                          memories like any other. Every output of bins 7 to 54 must stay
-                          within 3 of the expected strain.
+                          memories like any other. Every output whose window lies in bins 0
+                          to 62 (bins 3 to 58) must stay within 3 of the expected strain.
 fades           12,667    A steady strain rate. Bin 300 fades for one sweep and recovers. One
                           fade moves down in range (bins 701, 700, 699 in sweeps 5 to 7) and
                           one moves up (900, 901, 902). A faded sample is weak and almost
@@ -245,9 +256,11 @@ protocol        16,554    The fibre turns 0.35 turn a sweep, so the bins that an
                           a one-cycle TVALID gap after bin 500, and a five-cycle gap followed
                           by an early TLAST (only GAP_ERROR is set). STATUS after each, W1C of
                           each bit and a write of 0.
-extremes        11,769    Full-scale corners in I and Q, zero samples and a zero baseline.
-                          Regions that turn in opposite senses build steps that saturate the
-                          scaler both ways at SCALE = 0xFFFF. Output quality 0 and 248,
+extremes        17,913    Full-scale corners in I and Q, zero samples and a zero baseline.
+                          Regions that turn 0.45 turn a sweep in opposite senses build, over
+                          ten sweeps, steps that saturate the scaler both ways at SCALE =
+                          0xFFFF. A step must exceed 2^23 / 16 LSB (8 turns), because the
+                          weights of a window sum to W^2/4 = 16. Output quality 0 and 248,
                           THRESHOLD 0 (nothing fades) and 255 (everything fades), SCALE 0.
 registers       10,278    ID and every reset value, PSLVERR for unmapped addresses,
                           ``paddr[1:0]`` not 0, writes to ID and SWEEP_COUNT and a capture
@@ -264,10 +277,11 @@ corners         8,995     Exact samples at the boundaries of steps 2 to 5, with 
                           exactly at each level step T_j and one below it, each the lowest
                           quality of its window. Qualities of exactly THRESHOLD and one below,
                           now and stored. Bins 0 to 2 fade and recover while bin 1023 turns by
-                          -0.3 turn a sweep. Product parts of exactly -2^e (e = 20 to 23 and
-                          30). Recovering bins whose change differs from the neighbour's
-                          increment by 0.47 to 0.499 turn, and increments of exactly half a
-                          turn next to a much weaker product.
+                          -0.3 turn a sweep, which shows in the outputs of bins 3 to 5.
+                          Product parts of exactly -2^e (e = 20 to 23 and 30). Recovering bins
+                          whose change differs from the neighbour's increment by 0.47 to 0.499
+                          turn, and increments of exactly half a turn next to a much weaker
+                          product.
 ==============  ========  ====================================================================
 
 The corners run depends on the state that earlier sweeps leave in the memories.
@@ -280,8 +294,9 @@ was seen to fail against copies of the RTL with a level compare of ``>`` for
 a faded bin 0 that follows the fade path, a bin 0 that keeps the increment of
 the previous sweep's last bin, and an exponent taken from the one's complement
 of a negative part. None of the other runs catches these, except the present
-fade compare (extremes) and the level compare (four runs, with one or two
-words each).
+fade compare (extremes) and the level compare (four runs, with one to three
+words each). The level bins are placed 12 apart, so the run needs W of 22 or
+less to keep one level step in each window.
 
 The review cases are covered as follows.
 
@@ -312,14 +327,14 @@ and the number of reads with a partial mask. For the workload it prints the
 windows that ``params.hex`` gives for the power measurement:
 
 * busy, from bin 0 of the first measured sweep (cycle 1,657) to the output of
-  its last beat (cycle 14,234), with the engine at its sustained duty of
+  its last beat (cycle 14,230), with the engine at its sustained duty of
   1,024 beats in 1,280 cycles;
-* idle, from 100 cycles after the last output (cycle 14,334) to the end of the
+* idle, from 100 cycles after the last output (cycle 14,330) to the end of the
   stream (cycle 20,201), with the stream stopped and register transfers
   running.
 
-The ten measured sweeps give 10,090 non-zero output words with strains from
--271 to 325.
+The workload runs at SCALE = 1,300, 5/3 of the reset value. Its ten measured
+sweeps give 10,170 non-zero output words with strains from -282 to 332.
 
 Not covered
 ===========

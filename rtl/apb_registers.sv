@@ -32,7 +32,7 @@ module apb_registers (
 
   localparam logic [31:0] Identifier = 32'h5348_0100;
   localparam logic [7:0]  ThresholdDefault = 8'h40;
-  localparam logic [15:0] ScaleDefault = 16'h0060;
+  localparam logic [15:0] ScaleDefault = 16'h030C;
 
   localparam logic [7:0] AddressId = 8'h00;
   localparam logic [7:0] AddressCtrl = 8'h04;

@@ -33,7 +33,7 @@ module core_control
 );
 
   localparam logic [7:0]  ThresholdDefault = 8'h40;
-  localparam logic [15:0] ScaleDefault = 16'h0060;
+  localparam logic [15:0] ScaleDefault = 16'h030C;
 
   logic config_request_sync;
   logic capture_request_sync;

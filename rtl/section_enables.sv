@@ -2,7 +2,9 @@
 // stage 0 is at stage n exactly n cycles later, so a saturating count of cycles
 // since the last input beat tells whether a beat can still be at or before the
 // last stage of a section.
-module section_enables (
+module section_enables #(
+  parameter int BackLast = 29
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic s_axis_tvalid,
@@ -16,7 +18,6 @@ module section_enables (
   localparam int ArithLast = 16;
   // Two more cycles than the unwrapper so that a held write drains
   localparam int UnwrapLast = 21;
-  localparam int BackLast = 33;
 
   localparam logic [5:0] CountMax = '1;
 

@@ -2,7 +2,7 @@
 module shimoni
   import shimoni_pkg::*;
 #(
-  parameter int Window = 16
+  parameter int Window = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,7 +33,7 @@ module shimoni
 );
 
   localparam logic [7:0]  ThresholdDefault = 8'h40;
-  localparam logic [15:0] ScaleDefault = 16'h0060;
+  localparam logic [15:0] ScaleDefault = 16'h030C;
 
   // Chains are stitched by the flow
   assign scan_out = '0;
@@ -66,7 +66,9 @@ module shimoni
   logic clk_unwrap;
   logic clk_back;
 
-  section_enables u_section_enables (
+  section_enables #(
+    .BackLast (25 + Window / 2)
+  ) u_section_enables (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .s_axis_tvalid (s_axis_tvalid),
@@ -503,7 +505,7 @@ module shimoni
     .quality        (unwrap_quality)
   );
 
-  // Slope, stages 20 to 30
+  // Slope, stages 20 to 22 + Window / 2
   logic               slope_valid;
   beat_tag_t          slope_tag;
   logic signed [33:0] slope;
@@ -526,12 +528,12 @@ module shimoni
     .window_ok   (slope_window_ok)
   );
 
-  // SCALE for stage 31, loaded as bin 0 enters stage 30
+  // SCALE for the scaler's first stage, loaded as bin 0 enters the stage before
   logic [15:0] scaler_scale;
 
   settings_copy #(
     .Width      (16),
-    .Delay      (10),
+    .Delay      (Window / 2 + 2),
     .ResetValue (ScaleDefault)
   ) u_scale_copy (
     .clk   (clk_back),
@@ -541,7 +543,7 @@ module shimoni
     .copy  (scaler_scale)
   );
 
-  // Strain, stages 31 and 32
+  // Strain, two stages after the slope
   logic               strain_valid;
   beat_tag_t          strain_tag;
   logic signed [23:0] strain;
@@ -564,7 +566,7 @@ module shimoni
     .out_ok      (strain_ok)
   );
 
-  // Output register, stage 33
+  // Output register, stage 25 + Window / 2
   stream_output u_stream_output (
     .clk           (clk_back),
     .rst_n         (core_rst_n),

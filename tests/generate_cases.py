@@ -50,6 +50,9 @@ CAPTURE_MARGIN = 64
 SETTINGS_MARGIN = 256
 RELOAD_DELAY = 40
 
+# least-squares divisor of the slope sum
+NORMALISATION = model.WINDOW * (model.WINDOW ** 2 - 1) // 6
+
 
 class CaseError(Exception):
     pass
@@ -527,9 +530,10 @@ def measured(run, samples, after=200):
 # runs
 def workload(run):
     fibre = Fibre(run.rng, weak=(131, 132, 415, 600, 777, 901))
+    scale = model.SCALE_RESET * 5 // 3
     start(run)
     run.write(THRESHOLD, 136)
-    run.write(SCALE, 160)
+    run.write(SCALE, scale)
     run.idle(200)
 
     def phase(n):
@@ -569,7 +573,7 @@ def workload(run):
         elif step == 3:
             run.read(THRESHOLD, at=cycle)
         elif step == 4:
-            run.write(SCALE, 160, at=cycle)
+            run.write(SCALE, scale, at=cycle)
         else:
             run.read(SCALE, at=cycle)
         cycle += 48
@@ -684,7 +688,7 @@ def wrap(run):
     def no_false_strain(simulation):
         crossed = False
         for n, sweep in enumerate(simulation.engine.sweeps[1:], start=1):
-            expected = n * spread * 680 * model.SCALE_RESET / 65536
+            expected = n * spread * NORMALISATION * model.SCALE_RESET / 65536
             last = min(sweep.good, short - 1) - model.HALF_WINDOW - 1
             for k in range(model.HALF_WINDOW - 1, last + 1):
                 strain = model.split_output(sweep.words[k])[0]
@@ -932,9 +936,16 @@ def extremes(run):
 
     corners = [(32767, 32767), (-32768, 32767), (-32768, -32768), (32767, -32768)]
 
-    def sweep(n, hold):
-        """Step regions turn 0.45 turn a sweep in opposite senses until hold."""
-        turns = min(n, hold) * 0.45
+    # The regions part by 0.9 turn a sweep. A step saturates the scaler once it
+    # exceeds 2^23 over the summed weights (W^2 / 4), and the regions stop one
+    # sweep later, before THRESHOLD 255 holds every bin.
+    rate = 0.45
+    weights = model.WINDOW ** 2 // 4
+    hold = math.ceil((1 << 23) / (weights * 2 * rate * 65536)) + 1
+
+    def sweep(n):
+        """Step regions turn in opposite senses until hold."""
+        turns = min(n, hold) * rate
         phase = [0.0] * 1024
         for k in range(520, 544):
             phase[k] = -turns
@@ -952,16 +963,24 @@ def extremes(run):
             exact.update({k: (0, 0) for k in range(900, 932)})
         return fibre.trace(phase, exact=exact)
 
-    capture(run, sweep(0, 0))
+    capture(run, sweep(0))
     run.idle(400)
-    changes = {4: [(THRESHOLD, 0)], 5: [(THRESHOLD, 255)], 6: [(THRESHOLD, 64), (SCALE, 0)],
-               7: [(SCALE, 0xFFFF)]}
-    for n in range(1, 8):
+    changes = {hold: [(THRESHOLD, 0)], hold + 1: [(THRESHOLD, 255)],
+               hold + 2: [(THRESHOLD, 64), (SCALE, 0)], hold + 3: [(SCALE, 0xFFFF)]}
+    # settings writes go in the idle ahead of the last four sweeps
+    for n in range(1, hold + 4):
         for offset, (address, data) in enumerate(changes.get(n, ())):
             run.write(address, data, at=run.now - 350 + 10 * offset)
-        first = measured(run, sweep(n, 4), after=400)
-        run.expect(first, "zero strain" if n == 6 else "measured")
+        first = measured(run, sweep(n), after=400 if n >= hold - 1 else 100)
+        run.expect(first, "zero strain" if n == hold + 2 else "measured")
     run.read(STATUS, at=run.now - 100)
+
+    def saturates(simulation):
+        strains = {model.split_output(beat.data)[0] for beat in simulation.engine.outputs}
+        if not {-(1 << 23), (1 << 23) - 1} <= strains:
+            raise CaseError("extremes: the scaler does not saturate both ways")
+
+    run.checks.append(saturates)
 
 
 def registers(run):

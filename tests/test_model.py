@@ -13,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import shimoni_model as model  # noqa: E402
 
 TURN = 1 << 16
+NORMALISATION = model.WINDOW * (model.WINDOW ** 2 - 1) // 6
 CHECKS = []
 
 
@@ -103,7 +104,8 @@ def quality_is_eighths_of_an_octave():
 @check
 def pure_phase_slope_gives_expected_strain():
     bins = profile(3)
-    engine = started(scale=48)
+    scale = model.SCALE_RESET // 2
+    engine = started(scale=scale)
     capture(engine, samples(bins))
 
     # The slope is built over four sweeps, because each bin is unwrapped
@@ -113,15 +115,16 @@ def pure_phase_slope_gives_expected_strain():
         sweep = engine.feed(samples(bins, lambda k: n * rate * k))
         engine.idle(40)
 
-    expected = 4 * rate * 680 * 48 / 65536
+    expected = 4 * rate * NORMALISATION * scale / 65536
     values = strains(sweep)
-    interior = values[model.HALF_WINDOW - 1:model.SWEEP_BINS - model.HALF_WINDOW]
+    edge = model.HALF_WINDOW - 1
+    interior = values[edge:model.SWEEP_BINS - model.HALF_WINDOW]
     assert all(abs(value - expected) <= 1 for value in interior), \
         f"strain {min(interior)} to {max(interior)}, expected {expected:.2f}"
-    assert all(value == 0 for value in values[:7] + values[-8:]), "edge bins not zeroed"
+    assert all(value == 0 for value in values[:edge] + values[-model.HALF_WINDOW:]), "edge bins not zeroed"
 
     first = engine.outputs[-model.SWEEP_BINS]
-    assert first.cycle - first.input_cycle == 34
+    assert first.cycle - first.input_cycle == 26 + model.WINDOW // 2
 
 
 @check
@@ -210,7 +213,8 @@ def errored_sweep_leaves_memory_after_the_error():
     sweep = engine.feed(samples(bins, lambda k: 4000)[:501])
     engine.idle(40)
     assert engine.events[-2][1:] == ("length_error", 500)
-    assert sweep.good == 500 and all(word == 0 for word in sweep.words[492:])
+    edge = sweep.good - model.HALF_WINDOW
+    assert sweep.good == 500 and sweep.words[edge - 1] and not any(sweep.words[edge:])
     assert engine.unwrap[500:] == before[0][500:] and engine.previous[500:] == before[1][500:]
     assert engine.unwrap[499] != before[0][499]
 
