@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/shimoni_func.sdc",
-      "constraints/shimoni_shift.sdc"
+      "constraints/shimoni_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,131 @@
+# Shimoni-SE implementation flow on ORFS. Each stage reruns when the content
+# of its inputs changes (flow/stamp.py), never on file dates alone.
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+NUM_CORES := 8
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+WORK ?= build/flow
+WORK_ABS = $(abspath $(WORK))
+RESULTS = $(WORK)/results/sky130hd/shimoni/base
+LOGS = $(WORK)/logs/sky130hd/shimoni/base
+REPORTS = $(WORK)/reports/sky130hd/shimoni/base
+STAMPS = $(WORK)/stamps
+VIEWS = build/views
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_ABS) \
+  NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+STAMP = $(PYTHON) flow/stamp.py
+
+RTL = $(or $(VERILOG_FILES),$(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SDC = constraints/shimoni_func.sdc constraints/shimoni_shift.sdc \
+  constraints/shimoni_common.sdc constraints/shimoni_crossings.sdc
+TOOLS = $(shell yosys -V; $(OPENROAD) -version)
+SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|ADDER|CLOCK_GATE|ADDITIONAL_LIBS)
+SETTINGS = ^[^\#]
+
+.PHONY: all views synth floorplan place place-gp timing ci ci-function ci-flow ci-checks triage picture clean
+
+all: place
+
+# run-time copies of the SRAM views
+views:
+	$(STAMP) $(STAMPS)/views \
+	  --in flow/make_views.py \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef \
+	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib \
+	  --out $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	  -- $(PYTHON) flow/make_views.py --out $(VIEWS)
+
+synth: views
+	$(STAMP) $(STAMPS)/yosys \
+	  --in $(RTL) flow/synth.tcl $(STAMPS)/views \
+	  --lines '$(SYNTH_SETTINGS)' flow/config.mk \
+	  --value "$(RTL)" "$(TOOLS)" \
+	  --out $(RESULTS)/1_2_yosys.v \
+	  -- $(ORFS) do-yosys-canonicalize do-yosys
+	$(STAMP) $(STAMPS)/synth \
+	  --in $(STAMPS)/yosys $(SDC) flow/post_synth.tcl \
+	  --out $(RESULTS)/1_synth.odb \
+	  -- sh -c 'cp constraints/shimoni_func.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth'
+
+floorplan: synth
+	$(STAMP) $(STAMPS)/floorplan \
+	  --in $(STAMPS)/synth flow/floorplan.py flow/footprint.tcl flow/post_floorplan.tcl flow/tapcell.tcl \
+	    flow/pdn.tcl \
+	  --lines '$(SETTINGS)' flow/config.mk \
+	  --out $(RESULTS)/2_floorplan.odb \
+	  -- sh -c '$(OPENROAD) -python -no_splash -exit flow/floorplan.py \
+	      --db $(RESULTS)/1_synth.odb --out $(WORK)/floorplan \
+	    && $(ORFS) do-floorplan'
+
+# global placement only, for CI
+place-gp: floorplan
+	$(STAMP) $(STAMPS)/place_gp \
+	  --in $(STAMPS)/floorplan flow/new_cells.tcl \
+	  --lines '$(SETTINGS)' flow/config.mk \
+	  --out $(RESULTS)/3_3_place_gp.odb \
+	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: place-gp
+	$(STAMP) $(STAMPS)/place \
+	  --in $(STAMPS)/place_gp flow/new_cells.tcl \
+	  --lines '$(SETTINGS)' flow/config.mk \
+	  --out $(RESULTS)/3_place.odb \
+	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+timing: place
+	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/shimoni_func.sdc \
+	  $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/report_timing.tcl \
+	  | tee $(REPORTS)/timing_func_ss.log
+
+triage: place
+	$(PYTHON) scripts/triage.py \
+	  --db $(RESULTS)/3_place.odb --sdc constraints/shimoni_func.sdc
+
+# CI: a clean build through global placement, held to every check
+CI_WORK = build/ci
+CI_ODB = $(CI_WORK)/results/sky130hd/shimoni/base/3_3_place_gp.odb
+
+ci: ci-function ci-flow
+
+# model self-test, committed cases against a fresh generation, then sign-off's
+# lock, design, bench, coverage and mutant checks
+ci-function: views
+	python3 tests/test_model.py
+	python3 tests/generate_cases.py --check
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/shimoni.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/function | tee build/signoff/function.log
+
+ci-flow:
+	rm -rf $(CI_WORK)
+	$(MAKE) --no-print-directory WORK=$(CI_WORK) place-gp
+	$(MAKE) --no-print-directory WORK=$(CI_WORK) ci-checks
+
+ci-checks:
+	for sdc in constraints/shimoni_func.sdc constraints/shimoni_shift.sdc; do \
+	  CHECK_DB=$(CI_ODB) CHECK_SDC=$$sdc $(OPENROAD) -no_splash -exit flow/check_flow.tcl || exit 1; \
+	done
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/shimoni.toml --early $(CI_ODB) --out build/signoff/early \
+	  | tee build/signoff/early.log
+	grep -q '^SIGNOFF PARTIAL' build/signoff/early.log
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --db $(CI_ODB) \
+	  --settings flow/config.mk --floorplan $(CI_WORK)/floorplan/floorplan.mk \
+	  --floorplan-db $(CI_WORK)/results/sky130hd/shimoni/base/2_floorplan.odb
+
+picture: place
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_PNG=build/shimoni_placement.png \
+	  $(OPENROAD) -no_splash -exit flow/save_image.tcl
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,74 @@
+include = "signoff/shimoni.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy with ANTENNAGATEAREA 0.06 on each input pin (make views)
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# functional mode first, as the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/shimoni_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shimoni_shift.sdc"]
+
+# The SRAM Liberty limits addr0, wmask0 and addr1 to 0.04 ns, below what any
+# sky130hd cell drives; these pins are held to the SDC's 1.5 ns instead.
+[[timing.macro_pin]]
+name = ["u_*/u_sram/addr0*", "u_*/u_sram/wmask0*", "u_*/u_sram/addr1*"]
+reason = "the kit's 0.04 ns input slew limit lies below what any cell drives"
+
+# Scan flops replace the plain ones after synthesis and the flow stitches the
+# chains, so the synthesised netlist has neither.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# Clock-domain crossings between clk and apb_clk, as the specification lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers/config_request*", "u_apb_registers/capture_request*"]
+reason = "configuration and capture request levels into two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers/config_threshold*", "u_apb_registers/config_scale*"]
+reason = "held while the request is up, loaded on the synchronised configuration request"
+
+# Synthesis merges the top bit of the Gray count with the binary count's.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control/config_acknowledge*", "u_core_control/reload_request*",
+        "u_core_control/capture_acknowledge*", "u_core_control/baseline_valid*",
+        "u_core_control/sweep_count*", "u_core_control/sweep_binary*"]
+reason = "acknowledge, reload and baseline levels, and the Gray-coded sweep count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control/gap_toggle*", "u_core_control/length_toggle*"]
+stages = 3
+reason = "error event toggles into three-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_registers/u_core_reset_sync/*"]
+modes = ["func"]
+reason = "the core reset pin's level for the APB core-reset indicator"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the flops directly, past the synchronisers"
