@@ -123,9 +123,11 @@ ci-checks:
 	  --settings flow/config.mk --floorplan $(CI_WORK)/floorplan/floorplan.mk \
 	  --floorplan-db $(CI_WORK)/results/sky130hd/shimoni/base/2_floorplan.odb
 
+# doc/images/placement.png is this picture, scaled to 800 pixels with ImageMagick
 picture: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_PNG=build/shimoni_placement.png \
 	  $(OPENROAD) -no_splash -exit flow/save_image.tcl
+	convert build/shimoni_placement.png -resize 800x -colors 32 doc/images/placement.png
 
 clean:
 	rm -rf $(WORK)

@@ -448,9 +448,106 @@ input registers. The input registers, the bin counter, the protocol check, the
 enable flops and the settings shadow stay on the ungated branch, because the
 first beat of a sweep arrives while every gate is shut.
 
+Floorplan
+=========
+
+The core is a band of logic between two rows of three macros. Data flows from
+west to east through the band: input registers and trace memory control at
+the west end between the baseline and previous-trace macros, the multipliers
+beside them, the CORDICs in the middle, the unwrapper between the two unwrap
+macros, and the differentiator, scaler and output registers at the east edge.
+
+==========  ====================  ===============  ====================  ===============
+position    north row             orientation      south row             orientation
+==========  ====================  ===============  ====================  ===============
+west        ``u_base_even``       R0               ``u_prev_even``       MX
+middle      ``u_base_odd``        MY               ``u_prev_odd``        R180
+east        ``u_unwrap_even``     R0               ``u_unwrap_odd``      MX
+==========  ====================  ===============  ====================  ===============
+
+In R0 a macro's port-0 pins are on its bottom and left edges, so the north row
+faces the band with its data pins and the south row (mirrored about x) does
+the same from below. The middle column is mirrored about y, so the control
+pins of the middle and east macros face one channel (channel B). Each row is
+flush with its core edge. Port 1 is tied off, and its pins on the outer edges
+are reached through a routing margin of about 10 um between core and die.
+
+Outline
+-------
+
+Utilisation is the standard-cell area at the floorplan (scan flops and taps
+included, before the clock tree and repair) over the core area outside the
+macros and their halos. The figure that counts the macros says nothing about
+routability, so it is not used. The numbers below are from the floorplan
+report of the placement run P3 (runs table).
+
+=====================================================  ==============
+item                                                   value
+=====================================================  ==============
+logic area (synthesis, W = 8)                          316,117 um2
+scan flops (3,997)                                     107,559 um2
+ties and taps (estimate)                               17,672 um2
+standard-cell area                                     441,348 um2
+six macros with 6 um halos                             1,757,175 um2
+core area outside macros and halos at 45%              978,424 um2
+=====================================================  ==============
+
+Three macros of 683.1 um and the channels fix the core width at 2,186.38 um
+(west strip 40.02 um, channel A 42.32 um, channel B 54.74 um). The remaining
+free area then sets the band between the macro rows at 418.12 um, and the core
+is 2,186.38 x 1,251.20 um (1.75:1). That is the nearest to 1.6:1 the three
+macro columns allow, because narrower channels would not carry their pins and
+routes, and a lower band would raise the utilisation. The die is 2,206.62 x
+1,281.12 um.
+
+Channels and pins
+-----------------
+
+``s_axis_*`` enter on the west edge and ``m_axis_*`` leave on the east edge,
+both at the height of the band. The south pins are split over the two south
+channels. The 79 APB pins use channel B, and the 22 scan, test, ``clk`` and
+``rst_n`` pins use channel A, which is nearer the die's centre (349 um against
+383 um). Soft blockages cover both channels, so the placer leaves them to
+routing, and the APB slave and the root clock gates are placed in the band at
+the channel mouths.
+
+Clock insertion budget
+----------------------
+
+The tree starts at ``clk`` in channel A. The four section gates sit beside the
+clock entry, and a trunk of large clock buffers on met3 and met4 runs west and
+east along the middle of the band to the leaf clusters and the SRAM clock
+pins. The farthest sink is about 1.5 mm away. At ss we budget 0.6 ns for the
+gate, 1.2 to 1.8 ns for the trunk and 0.8 ns for two leaf levels, 2.6 to
+3.2 ns against the specification's 3.5 ns. A second gate level in the trunk
+would not fit, which is why gating is done at the root. Skew must stay within
+0.6 ns at every corner.
+
+Power grid and drop
+-------------------
+
+The grid is met1 rails, met4 straps (1.6 um wide, 27.6 um pitch) and met5
+straps (1.6 um, 54.4 um). The met5 straps cross the macros and join their met4
+supply pins, and they are where the chip grid feeds the block. The specification
+allows a static drop of 2% on each rail, 36 mV at 1.8 V. The floorplan
+estimate of full-load power is 78.5 mW of standard cells (73,923 cells at
+4 fF each, 1.8 V, 81.92 MHz) plus 5 mW for each SRAM, 108.5 mW in all. With
+every met5 strap fed, the rail drop over one strap pitch is a few microvolts,
+so the drop is set by how the chip grid feeds the met5 straps. The measured
+figure comes from sign-off's ir check.
+
 Sizing
 ======
 
 The window W is the sizing parameter, since the differentiator's area grows
 with it. The first synthesis sets it within 8 to 32 to come nearest to 37,000
-cells. The count by unit and the choice are recorded in the runs table.
+cells.
+
+The first synthesis (run S1) at W = 16 gave 78,839 cells and 0.433 mm2 of
+standard cells. The area lies inside the estimate of 0.35 to 0.52 mm2, but
+the delay-oriented mapping builds the arithmetic from small gates (5.5 um2 a
+cell on average, against the 9.5 to 14 um2 of the estimate), so the count is
+twice the estimate. The differentiator held 9,540 cells, and no W in 8 to 32
+brings the total near 37,000. W = 8, the smallest, comes nearest, and the
+synthesis at W = 8 (run S2) gives 75,560 cells. The count by unit is in the
+runs table.

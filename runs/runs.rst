@@ -1,0 +1,48 @@
+====
+Runs
+====
+
+Each run that decided something, in order. Slack is setup at ss_100C_1v60 in
+mode ``func`` with 5% derates, 0.37 ns uncertainty and ideal clocks (before the
+clock tree), and hold is the worst hold slack at the same point. Timing through
+the SRAMs uses their typical-only Liberty, so it is an estimate. Area is the
+standard-cell area. Runs S1 and P1 were at W = 16, the rest at W = 8.
+
+=====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
+run    stage reached                 WNS (ns)   TNS (ns)   hold     overflow  DRC    cells    area (mm2)   record
+=====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
+S1     synthesis, W = 16             --         --         --       --        --     78,839   0.433        `S1 <s1.rst>`_
+P1     detailed placement, W = 16    -1.198     -9.360     +0.461   --        --     77,150   0.447        `P1 <p1.rst>`_
+S2     synthesis, W = 8              --         --         --       --        --     75,560   0.412        `S1 <s1.rst>`_
+P2     detailed placement            >= 0       0          +0.465   --        --     73,923   0.441        `P3 <p3.rst>`_
+P3     detailed placement            -0.014     -0.014     +0.473   --        --     74,422   0.445        `P3 <p3.rst>`_
+C1     global placement (CI)         --         --         --       --        --     73,923   0.441        `P3 <p3.rst>`_
+=====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
+
+Cells are Yosys's count for S1 and S2, and the placed instances without taps
+and fill after that. Overflow and DRC come with routing, which has not been
+run.
+
+Cells by unit
+=============
+
+From the synthesis reports of S1 (W = 16, multipliers split by byte) and S2
+(W = 8, multipliers split by nibble).
+
+=========================================  ======  ======
+unit                                       S1      S2
+=========================================  ======  ======
+``u_mult_base``, ``u_mult_prev`` (each)    14,917  16,173
+``u_cordic_base``, ``u_cordic_prev``       12,601  12,601
+(each)
+``u_scaler``                               7,318   7,318
+``u_differentiator``                       9,540   3,738
+``u_unwrapper``                            1,721   1,730
+``u_norm_base``, ``u_norm_prev`` (each)    1,273   1,273
+``u_unwrap_memory``                        771     771
+``u_trace_memory``                         650     650
+``u_apb_registers``                        519     519
+``u_core_control``                         239     239
+other control and wrappers                 499     501
+total                                      78,839  75,560
+=========================================  ======  ======
