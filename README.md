@@ -38,11 +38,14 @@ figure here is an estimate. Placement figures use ideal clocks.
 | idle power | at most 15% of full load | not measured | - |
 | hold buffers | under 8% of cell area | not measured | - |
 | static IR drop | 2% per rail | not measured | - |
+| control outputs after reset, four-state netlist simulation | never unknown | none unknown in 2,651 samples; ID read 0x53480100 | `scripts/four_state_reset.py` on the synthesised netlist |
 | RTL coverage | 90% lines and branches | 100% lines, 98.7% branches | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | sign-off mutants |
 
 What is open: clock tree, scan stitching, routing, GDS, the complete sign-off
-run and the project's own checks that need a routed layout. The items that
+run and the project's own checks that need a routed layout. The scan shift
+check (`scripts/scan_shift.py`) is written and passes only on a trial
+stitching outside the flow, so it is not counted here. The items that
 sign-off or the project's scripts have found unmet stand in
 [signoff/pending](signoff/pending).
 
