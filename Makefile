@@ -29,10 +29,11 @@ RTL = $(or $(VERILOG_FILES),$(shell $(PYTHON) -c \
 SDC = constraints/shimoni_func.sdc constraints/shimoni_shift.sdc \
   constraints/shimoni_common.sdc constraints/shimoni_crossings.sdc
 TOOLS = $(shell yosys -V; $(OPENROAD) -version)
-SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|ADDER|CLOCK_GATE|ADDITIONAL_LIBS)
+SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|ADDER|ADDITIONAL_LIBS)
 SETTINGS = ^[^\#]
 
-.PHONY: all views synth floorplan place place-gp timing ci ci-function ci-flow ci-checks triage picture clean
+.PHONY: all views synth floorplan place place-gp cts grt route final timing ci ci-function ci-flow ci-checks \
+  triage picture layout-picture signoff signoff-scripts clean
 
 all: place
 
@@ -70,17 +71,50 @@ floorplan: synth
 # global placement only, for CI
 place-gp: floorplan
 	$(STAMP) $(STAMPS)/place_gp \
-	  --in $(STAMPS)/floorplan flow/new_cells.tcl \
+	  --in $(STAMPS)/floorplan flow/new_cells.tcl flow/scan_chains.tcl flow/stage_ideal.sdc \
 	  --lines '$(SETTINGS)' flow/config.mk \
 	  --out $(RESULTS)/3_3_place_gp.odb \
-	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	  -- sh -c 'cp flow/stage_ideal.sdc $(RESULTS)/2_floorplan.sdc \
+	    && $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp'
 
 place: place-gp
 	$(STAMP) $(STAMPS)/place \
 	  --in $(STAMPS)/place_gp flow/new_cells.tcl \
 	  --lines '$(SETTINGS)' flow/config.mk \
 	  --out $(RESULTS)/3_place.odb \
-	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	  -- sh -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	    && cp flow/stage_ideal.sdc $(RESULTS)/3_place.sdc'
+
+BACKEND = --lines '$(SETTINGS)' flow/config.mk flow/backend.mk
+
+cts: place
+	$(STAMP) $(STAMPS)/cts \
+	  --in $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/new_cells.tcl flow/stage_built.sdc $(SDC) \
+	  $(BACKEND) \
+	  --out $(RESULTS)/4_cts.odb \
+	  -- sh -c '$(ORFS) do-cts && cp flow/stage_built.sdc $(RESULTS)/4_cts.sdc'
+
+grt: cts
+	$(STAMP) $(STAMPS)/grt \
+	  --in $(STAMPS)/cts flow/pre_global_route.tcl flow/post_global_route.tcl $(VIEWS)/$(SRAM).lef \
+	  $(BACKEND) \
+	  --out $(RESULTS)/5_1_grt.odb \
+	  -- sh -c '$(ORFS) do-5_1_grt && cp flow/stage_built.sdc $(RESULTS)/5_1_grt.sdc'
+
+route: grt
+	$(STAMP) $(STAMPS)/route \
+	  --in $(STAMPS)/grt \
+	  $(BACKEND) \
+	  --out $(RESULTS)/5_route.odb \
+	  -- sh -c '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    && cp flow/stage_built.sdc $(RESULTS)/5_route.sdc'
+
+final: route
+	$(STAMP) $(STAMPS)/final \
+	  --in $(STAMPS)/route \
+	  $(BACKEND) \
+	  --out $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
+	  -- $(ORFS) do-final do-gds
 
 timing: place
 	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/shimoni_func.sdc \
@@ -121,13 +155,49 @@ ci-checks:
 	grep -q '^SIGNOFF PARTIAL' build/signoff/early.log
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --db $(CI_ODB) \
 	  --settings flow/config.mk --floorplan $(CI_WORK)/floorplan/floorplan.mk \
-	  --floorplan-db $(CI_WORK)/results/sky130hd/shimoni/base/2_floorplan.odb
+	  --floorplan-db $(CI_WORK)/results/sky130hd/shimoni/base/2_floorplan.odb --chains
 
 # doc/images/placement.png is this picture, scaled to 800 pixels with ImageMagick
 picture: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_PNG=build/shimoni_placement.png \
 	  $(OPENROAD) -no_splash -exit flow/save_image.tcl
 	convert build/shimoni_placement.png -resize 800x -colors 32 doc/images/placement.png
+
+layout-picture: final
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=build/shimoni_layout.png \
+	IMAGE_WIDTH=1200 $(OPENROAD) -no_splash -exit flow/save_image.tcl
+
+# Sign-off of the build that signoff/shimoni.toml names under [files], from
+# a clean checkout to GDS, then the project's own checks on the same layout.
+# Every check runs even when one before it fails.
+SIGNOFF_WORK = build/pnr
+SIGNOFF_RESULTS = $(SIGNOFF_WORK)/results/sky130hd/shimoni/base
+SIGNOFF_OUT ?= build/signoff/full
+FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
+
+signoff:
+	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) final
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	status=0; \
+	$(SIGNOFF) run signoff/shimoni.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record \
+	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 40 $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts:
+	status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --db $(FINAL_ODB) \
+	  --settings flow/config.mk --floorplan $(SIGNOFF_WORK)/floorplan/floorplan.mk \
+	  --floorplan-db $(SIGNOFF_RESULTS)/2_floorplan.odb --chains || status=1; \
+	$(PYTHON) scripts/clock_report.py --db $(FINAL_ODB) --parasitics extract || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/hold_buffers.py --db $(FINAL_ODB) || status=1; \
+	$(PYTHON) scripts/idle_power.py $(FINAL_ODB) --work build/checks/idle_power || status=1; \
+	$(PYTHON) scripts/four_state_reset.py $(FINAL_ODB) --work build/checks/four_state_final || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work build/checks/scan_shift_final || status=1; \
+	exit $$status
+
+include flow/checks.mk
 
 clean:
 	rm -rf $(WORK)

@@ -54,4 +54,15 @@ set_input_delay -min 0.0 {*}$apb_clock $apb_test_inputs
 set_output_delay -max [expr {0.25 * $apb_period}] {*}$apb_clock [get_ports {scan_out[8]}]
 set_output_delay -min 0.0 {*}$apb_clock [get_ports {scan_out[8]}]
 
+# In the flow alone, scan_en and test_mode also reach the apb_clk flops. They
+# are timed there against apb_clk, and not from clk, whose edges never align
+# with apb_clk's and would give the repair a 10 ns miss that no mode has.
+if {[info exists ::env(SHIMONI_FLOW_SDC)]} {
+  set test_controls [get_ports {test_mode scan_en}]
+  set_input_delay -max [expr {0.25 * $apb_period}] {*}$apb_clock -add_delay $test_controls
+  set_input_delay -min 0.0 {*}$apb_clock -add_delay $test_controls
+  set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks apb_clk]
+  set_false_path -from [get_clocks apb_clk] -through $test_controls -to [get_clocks clk]
+}
+
 source constraints/shimoni_crossings.sdc

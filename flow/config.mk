@@ -38,8 +38,6 @@ export ABC_AREA = 1
 # ABC's area script maps for delay; the kit's full adders are slow at ss
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12207
-export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_2
-export CLOCK_GATE_MIN_FLOPS = 8
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/post_synth.tcl
 
 # floorplan, written by flow/floorplan.py
@@ -66,15 +64,13 @@ export GPL_TIMING_DRIVEN = 1
 # slews and loads 20 % inside their limits.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/new_cells.tcl
+# The scan chains are stitched once the flops have their places.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/new_cells.tcl
-
-# clock tree and repair
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/new_cells.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
+
+# Clock tree, routing and GDS are set in their own file, so that a change
+# there leaves the placement's stamps alone.
+include $(PROJECT_DIR)/flow/backend.mk

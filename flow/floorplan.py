@@ -215,8 +215,12 @@ def plan(db, block, target):
         for channel in ("a", "b"):
             pins = len(groups["test"] if channel == test_channel else groups["apb"])
             widths[channel] = snap_up(channel_width(facing[channel] + pins, pins, 2), site_w)
-        x0 = snap_up(DIE_MARGIN, site_w)
         core_w = west + 3 * macro_w + widths["a"] + widths["b"]
+        # The east edge carries the port-1 pins of the east macros, so it sits
+        # EDGE_OFFSET inside a GCell too.
+        margins = [snap_up(DIE_MARGIN, site_w) + step * site_w
+                   for step in range(math.ceil(GCELL / site_w))]
+        x0 = min(margins, key=lambda x: gcell_error(x + core_w, 1))
         die_w = snap_up(x0 + core_w + DIE_MARGIN, site_w)
         centre = die_w / 2
         starts = [x0 + west, x0 + west + macro_w + widths["a"],
@@ -259,7 +263,8 @@ def plan(db, block, target):
     core_h_needed = (free_needed + blocked) / core_w
 
     # Vertical grid: the core is on whole rows; the pin edges of the macros
-    # (south row top, north row bottom) sit EDGE_OFFSET inside a GCell.
+    # (south row top, north row bottom, and the north edge with the port-1
+    # pins) sit EDGE_OFFSET inside a GCell.
     best = None
     for k in range(math.ceil(8.0 / row_h), math.ceil(8.0 / row_h) + 6):
         y0 = k * row_h
@@ -272,7 +277,7 @@ def plan(db, block, target):
     best = None
     for rows in range(math.floor(rows_needed) - 3, math.ceil(rows_needed) + 4):
         y1 = y0 + rows * row_h
-        error = gcell_error(y1 - macro_h, -1)
+        error = gcell_error(y1 - macro_h, -1) + gcell_error(y1, 1)
         score = error + 0.5 * abs(rows - rows_needed)
         if best is None or score < best[0]:
             best = (score, y1, error)
@@ -326,7 +331,8 @@ def plan(db, block, target):
         "area": area, "counts": counts, "cells_area": cells, "taps_area": taps,
         "free": free, "blocked": blocked, "core_area": core_area,
         "utilisation": utilisation, "aspect": core_w / core_h,
-        "gcell_error": {"south_top": south_error, "north_bottom": north_error},
+        "gcell_error": {"south_top": south_error, "north_edges": north_error,
+                        "east_edge": gcell_error(x0 + core_w, 1)},
         "placements": placements, "blockages": blockages,
         "groups": groups, "regions": regions, "drop": drop,
     }

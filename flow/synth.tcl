@@ -1,4 +1,4 @@
-# Synthesis for shimoni: the ORFS sequence with clock gating before flop mapping
+# Synthesis for shimoni, hierarchical so that reports name the RTL modules
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 
 set top $::env(DESIGN_NAME)
@@ -25,55 +25,6 @@ opt -purge
 if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
-
-# clock gates
-set icg_cell $::env(CLOCK_GATE_CELL)
-set gates_before [tee -q -s result.string select -list t:$icg_cell]
-clockgate -pos $icg_cell GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
-set gates_after [tee -q -s result.string select -list t:$icg_cell]
-
-# Yosys leaves the test pin of a new gate open. Each one is tied to scan_en
-# through a new input port on every module between it and the top.
-proc module_of { path } { return [string range $path 0 [expr { [string first / $path] - 1 }]] }
-proc cell_of { path } { return [string range $path [expr { [string first / $path] + 1 }] end] }
-
-set needs_port {}
-set new_gates 0
-foreach path [split [string trim $gates_after] "\n"] {
-  if { $path eq "" || [lsearch -exact [split $gates_before "\n"] $path] >= 0 } {
-    continue
-  }
-  set module [module_of $path]
-  if { $module ne $top } {
-    add -input scan_en 1 $module
-  }
-  connect -port [cell_of $path] SCE scan_en $module
-  incr new_gates
-  if { $module ne $top && [lsearch -exact $needs_port $module] < 0 } {
-    lappend needs_port $module
-  }
-}
-
-set pending $needs_port
-while { [llength $pending] } {
-  set module [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach path [split [string trim [tee -q -s result.string select -list t:$module]] "\n"] {
-    if { $path eq "" } {
-      continue
-    }
-    set parent [module_of $path]
-    if { $parent ne $top } {
-      add -input scan_en 1 $parent
-      if { [lsearch -exact $needs_port $parent] < 0 } {
-        lappend needs_port $parent
-        lappend pending $parent
-      }
-    }
-    connect -port [cell_of $path] scan_en scan_en $parent
-  }
-}
-puts "Clock gates added: $new_gates, modules given a scan_en port: [llength $needs_port]"
 
 # flops, logic, ties
 dfflibmap {*}$lib_args {*}$lib_dont_use_args

@@ -330,6 +330,22 @@ def buffered_loads(net, seen=None):
     return loads
 
 
+def buffered_nets(net):
+    """Names of the net and of the nets behind buffers that it drives."""
+    names, pending = set(), [net]
+    while pending:
+        current = pending.pop()
+        if current.getName() in names:
+            continue
+        names.add(current.getName())
+        for term in current.getITerms():
+            inst = term.getInst()
+            if term.isInputSignal() and BUFFERS.match(inst.getMaster().getName()):
+                pending += [out.getNet() for out in inst.getITerms()
+                            if out.isOutputSignal() and out.getNet() is not None]
+    return names
+
+
 def is_flop(master):
     return re.match(r"sky130_fd_sc_hd__s?e?df", master.getName()) is not None
 
@@ -385,7 +401,8 @@ def check_chains(block, report):
         wanted = "apb_clk" if index == CORE_CHAINS else "clk"
         net, chain, ended, problem = port_in.getNet(), [], False, None
         while not ended and problem is None:
-            if port_out.getNet() is not None and net.getName() == port_out.getNet().getName():
+            # the output port may sit behind buffers
+            if port_out.getNet() is not None and port_out.getNet().getName() in buffered_nets(net):
                 ended = True
                 break
             nexts = [t for t in buffered_loads(net) if t.getMTerm().getName() == "SCD"]

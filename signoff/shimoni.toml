@@ -1,10 +1,22 @@
 include = "signoff/shimoni.limits.toml"
 design = "design.json"
 
+# the flow's build in build/pnr (make signoff)
+[files]
+synth = "build/pnr/results/sky130hd/shimoni/base/1_2_yosys.v"
+odb = "build/pnr/results/sky130hd/shimoni/base/6_final.odb"
+gds = "build/pnr/results/sky130hd/shimoni/base/6_final.gds"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # run-time copy with ANTENNAGATEAREA 0.06 on each input pin (make views)
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# Full load: power and drop from the workload's busy window, ten sweeps at
+# the sustained duty
+[power]
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
 
 # functional mode first, as the main one
 [[mode]]

@@ -1,0 +1,22 @@
+# ORFS settings from the clock tree to the GDS, included by flow/config.mk
+
+# clock tree and repair
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+# Leaf clusters of up to 20 flops within 80 um, and a buffer of its own for
+# each SRAM clock pin. Against the stock clusters this took 0.3 ns off the
+# insertion delay at ss, and against clusters of 30 it kept the skew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
+  -macro_clustering_size 1 -macro_clustering_max_diameter 20 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# global route; the layer adjustments are in PRE_GLOBAL_ROUTE_TCL
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+
+# detailed route and GDS
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
