@@ -406,7 +406,8 @@ def write_outputs(result, out, source):
         f"band between the rows {result['band']:.2f} um, aspect {result['aspect']:.2f}:1",
         f"Die  {result['die'][2]:.2f} x {result['die'][3]:.2f} um, core at ({result['core'][0]:.2f}, {result['core'][1]:.2f})",
         f"Pin edges from a GCell offset of {EDGE_OFFSET} um: south row {result['gcell_error']['south_top']:.2f}, "
-        f"north row {result['gcell_error']['north_bottom']:.2f}",
+        f"north row {result['gcell_error']['north_edges']:.2f} (both edges), "
+        f"east edge {result['gcell_error']['east_edge']:.2f}",
         "",
         f"Power: {counts['cells']:,d} cells x {SWITCHED_CAP * 1e15:.0f} fF x ({SUPPLY} V)^2 x {FREQUENCY / 1e6:.2f} MHz"
         f" = {drop['logic_w'] * 1e3:.1f} mW, with 6 x {SRAM_POWER * 1e3:.0f} mW of SRAM {drop['power_w'] * 1e3:.1f} mW",
