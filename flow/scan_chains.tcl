@@ -236,4 +236,5 @@ for {set index 0} {$index < $chain_count} {incr index} {
   lappend lengths [llength $chain]
 }
 close $order
+global_connect
 utl::info FLW 912 "scan chains stitched, lengths $lengths"
