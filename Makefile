@@ -96,7 +96,8 @@ cts: place
 
 grt: cts
 	$(STAMP) $(STAMPS)/grt \
-	  --in $(STAMPS)/cts flow/pre_global_route.tcl flow/post_global_route.tcl $(VIEWS)/$(SRAM).lef \
+	  --in $(STAMPS)/cts flow/pre_global_route.tcl flow/sram_inputs.tcl flow/post_global_route.tcl \
+	    $(VIEWS)/$(SRAM).lef \
 	  $(BACKEND) \
 	  --out $(RESULTS)/5_1_grt.odb \
 	  -- sh -c '$(ORFS) do-5_1_grt && cp flow/stage_built.sdc $(RESULTS)/5_1_grt.sdc'
@@ -170,7 +171,7 @@ layout-picture: final
 # Sign-off of the build that signoff/shimoni.toml names under [files], from
 # a clean checkout to GDS, then the project's own checks on the same layout.
 # Every check runs even when one before it fails.
-SIGNOFF_WORK = build/pnr
+SIGNOFF_WORK ?= build/pnr
 SIGNOFF_RESULTS = $(SIGNOFF_WORK)/results/sky130hd/shimoni/base
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
@@ -179,7 +180,8 @@ signoff:
 	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) final
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	$(SIGNOFF) run signoff/shimoni.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record \
+	$(SIGNOFF) run signoff/shimoni.toml -D work=$(notdir $(SIGNOFF_WORK)) -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT) --record \
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 40 $(SIGNOFF_OUT).log; \
 	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-scripts || status=1; \

@@ -423,6 +423,14 @@ drive the flops directly. Chains 0 to 7 hold the ``clk`` flops at about equal
 length and chain 8 the ``apb_clk`` flops. No chain ends on a synchroniser's
 first stage.
 
+The chains are stitched after global placement. The ``clk`` flops are cut into
+eight slices of equal count from west to east, and each slice is ordered as a
+snake across the band, so neighbours in a chain are neighbours on the die. A
+chain that would end on a synchroniser's first stage takes that flop one place
+earlier. Each scan port has a ``buf_4`` at its pin. Shift paths cross between
+section gates, and the hold repair after the clock tree covers them, because
+the flow times ``func`` with ``scan_en`` free.
+
 Clock gating
 ------------
 
@@ -447,6 +455,16 @@ enable of ``front`` comes from ``s_axis_tvalid`` into a flop among the west-edge
 input registers. The input registers, the bin counter, the protocol check, the
 enable flops and the settings shadow stay on the ungated branch, because the
 first beat of a sweep arrives while every gate is shut.
+
+Registers inside a section keep their stage enables as enable flops
+(``sky130_fd_sc_hd__sedfxbp``), not as leaf gates. Synthesis with leaf gates
+put a second gate level behind each section gate, and the tree then had 6.4 to
+7.6 ns of insertion delay at ss (runs table, C2).
+
+At least 90% of the flops must be behind a gate. With the stream stopped and
+APB transfers running, the standard cells may draw at most 15% of their power
+at full load (the workload's idle and busy windows). Hold buffers must take
+less than 8% of the standard-cell area.
 
 Floorplan
 =========

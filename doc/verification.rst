@@ -336,6 +336,37 @@ windows that ``params.hex`` gives for the power measurement:
 The workload runs at SCALE = 1,300, 5/3 of the reset value. Its ten measured
 sweeps give 10,170 non-zero output words with strains from -282 to 332.
 
+Checks on the layout
+====================
+
+Sign-off judges the routed layout on its own. A few figures that the
+specification asks for are outside it, and the project's scripts measure them
+on the same database. ``make signoff`` runs them after the sign-off command,
+and each exits non-zero on a miss and with 2 when it cannot run.
+
+=================================  ==========================================================
+script                             measures
+=================================  ==========================================================
+``scripts/check_floorplan.py``     macro rows and orientations, channels, pin edges, signal
+                                   layers, utilisation as the specification defines it, and
+                                   that the nine chains run from ``scan_in`` to ``scan_out``
+``scripts/clock_report.py``        insertion delay and skew over every ``clk`` register and
+                                   SRAM clock pin at ss and ff, one session a corner, and the
+                                   share of flops behind a clock gate
+``scripts/hold_buffers.py``        area of the resizer's hold buffers against the cell area
+``scripts/idle_power.py``          standard-cell power in the workload's idle window against
+                                   its busy window, from a gate-level simulation
+``scripts/four_state_reset.py``    a reset from all-unknown in Icarus, after which no control
+                                   output may be unknown, then a read of ID
+``scripts/scan_shift.py``          a pattern shifted through all nine chains in test mode
+=================================  ==========================================================
+
+Each was seen to fail once on a bad input. The floorplan check failed on a DEF
+with one SRAM rotated and ``clk`` moved, the four-state check on a netlist
+with a control flop's reset removed, and the scan check on a chain cut in the
+netlist. The clock report failed on its own first layout (C2), and the
+hold-buffer check with its limit set below the measured share.
+
 Not covered
 ===========
 
@@ -355,4 +386,5 @@ Not covered
 * Both resets together, other than at the start of every run.
 * The clock gates are checked only through the function, for example bin 0
   after a long gap. Their enables are not observed.
-* Test mode and the scan chains.
+* Test mode beyond the shift itself. The capture cycle and the reset bypass
+  are not simulated, so control mutant 105 (the bypass) survives.

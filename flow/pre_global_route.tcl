@@ -1,5 +1,7 @@
 # Global routing set-up for the flat block with six SRAMs
 source $::env(PROJECT_DIR)/flow/new_cells.tcl
+source $::env(PROJECT_DIR)/flow/sram_inputs.tcl
+global_connect
 
 # Lower adjustments here rather than in the floorplan, where the placer would
 # read them too and inflate the cells.

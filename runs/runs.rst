@@ -17,11 +17,14 @@ S2     synthesis, W = 8              --         --         --       --        --
 P2     detailed placement            >= 0       0          +0.465   --        --     73,923   0.441        `P3 <p3.rst>`_
 P3     detailed placement            -0.014     -0.014     +0.473   --        --     74,422   0.445        `P3 <p3.rst>`_
 C1     global placement (CI)         --         --         --       --        --     73,923   0.441        `P3 <p3.rst>`_
+C2     clock tree, leaf gates        -1.000     -6.379     +0.475   --        --     75,560   0.413        `C2 <c2.rst>`_
+C3     clock tree, no leaf gates     +0.360     0          +0.066   --        --     75,415   0.448        `C2 <c2.rst>`_
+C4     clock tree, gates at mouth    --         --         --       --        --     75,415   0.448        `C2 <c2.rst>`_
 =====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
 
-Cells are Yosys's count for S1 and S2, and the placed instances without taps
-and fill after that. Overflow and DRC come with routing, which has not been
-run.
+Cells are Yosys's count for S1, S2, C2, C3 and C4, and the placed instances
+without taps and fill for P1 to C1. C2 to C4 give the slack of their
+placement before the tree, and C4 reused C3's placement.
 
 Cells by unit
 =============

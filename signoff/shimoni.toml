@@ -1,11 +1,14 @@
 include = "signoff/shimoni.limits.toml"
 design = "design.json"
 
-# the flow's build in build/pnr (make signoff)
+# the flow's build folder under build/, pnr unless make signoff names another
+[vars]
+work = "pnr"
+
 [files]
-synth = "build/pnr/results/sky130hd/shimoni/base/1_2_yosys.v"
-odb = "build/pnr/results/sky130hd/shimoni/base/6_final.odb"
-gds = "build/pnr/results/sky130hd/shimoni/base/6_final.gds"
+synth = "build/$work/results/sky130hd/shimoni/base/1_2_yosys.v"
+odb = "build/$work/results/sky130hd/shimoni/base/6_final.odb"
+gds = "build/$work/results/sky130hd/shimoni/base/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
