@@ -89,14 +89,16 @@ BACKEND = --lines '$(SETTINGS)' flow/config.mk flow/backend.mk
 
 cts: place
 	$(STAMP) $(STAMPS)/cts \
-	  --in $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/new_cells.tcl flow/stage_built.sdc $(SDC) \
+	  --in $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/new_cells.tcl \
+	    flow/stage_built.sdc $(SDC) \
 	  $(BACKEND) \
 	  --out $(RESULTS)/4_cts.odb \
 	  -- sh -c '$(ORFS) do-cts && cp flow/stage_built.sdc $(RESULTS)/4_cts.sdc'
 
 grt: cts
 	$(STAMP) $(STAMPS)/grt \
-	  --in $(STAMPS)/cts flow/pre_global_route.tcl flow/sram_inputs.tcl flow/post_global_route.tcl \
+	  --in $(STAMPS)/cts flow/pre_global_route.tcl flow/port_buffers.tcl flow/sram_inputs.tcl \
+	    flow/post_global_route.tcl \
 	    $(VIEWS)/$(SRAM).lef \
 	  $(BACKEND) \
 	  --out $(RESULTS)/5_1_grt.odb \
@@ -192,10 +194,11 @@ signoff-scripts:
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --db $(FINAL_ODB) \
 	  --settings flow/config.mk --floorplan $(SIGNOFF_WORK)/floorplan/floorplan.mk \
 	  --floorplan-db $(SIGNOFF_RESULTS)/2_floorplan.odb --chains || status=1; \
-	$(PYTHON) scripts/clock_report.py --db $(FINAL_ODB) --parasitics extract || status=1; \
+	$(PYTHON) scripts/clock_report.py --db $(FINAL_ODB) --spef-dir $(SIGNOFF_OUT)/parasitics || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/hold_buffers.py --db $(FINAL_ODB) || status=1; \
 	$(PYTHON) scripts/idle_power.py $(FINAL_ODB) --work build/checks/idle_power || status=1; \
-	$(PYTHON) scripts/four_state_reset.py $(FINAL_ODB) --work build/checks/four_state_final || status=1; \
+	$(PYTHON) scripts/four_state_reset.py $(FINAL_ODB) --stitched --work build/checks/four_state_final \
+	  || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work build/checks/scan_shift_final || status=1; \
 	exit $$status
 

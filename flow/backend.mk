@@ -14,7 +14,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's extracted slack came out 0.13 ns below the flow's estimate on the
+# bank select into the multipliers (R1), so the repair aims 0.2 ns higher.
+export SETUP_SLACK_MARGIN = 0.2
 
 # global route; the layer adjustments are in PRE_GLOBAL_ROUTE_TCL
 export SKIP_ANTENNA_REPAIR = 1

@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
+
 # Port budgets follow the built tree: read the SDC again, then repair
 set ::clock_tree_built 1
 read_sdc $::env(SHIMONI_SDC)

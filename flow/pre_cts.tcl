@@ -28,15 +28,18 @@ proc insert_driver {block master name net_name driver_term location} {
 # entry buffers
 # A clkbuf_16 at each clock pin. The SDC drives every input with buf_2,
 # which alone took 1.3 to 1.7 ns at ss to charge the wire from the pin to
-# the tree's root.
+# the tree's root. The port keeps its net, because the netlist names that net
+# after the port, and the loads move to a new net behind the buffer.
 foreach clock {clk apb_clk} {
   set port [$block findBTerm $clock]
-  set tree_net [$port getNet]
-  set pin_net [odb::dbNet_create $block ${clock}_pin]
-  $port disconnect
-  $port connect $pin_net
+  set port_net [$port getNet]
+  set tree_net [odb::dbNet_create $block ${clock}_entry]
+  foreach term [$port_net getITerms] {
+    $term disconnect
+    $term connect $tree_net
+  }
   set buffer [odb::dbInst_create $block $clock_buffer ${clock}_entry_buffer]
-  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm A] connect $port_net
   [$buffer findITerm X] connect $tree_net
   $buffer setLocation [pin_centre $port] [expr {[$core yMin] + $row_height * 2}]
   $buffer setPlacementStatus PLACED

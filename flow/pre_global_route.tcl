@@ -1,6 +1,8 @@
 # Global routing set-up for the flat block with six SRAMs
 source $::env(PROJECT_DIR)/flow/new_cells.tcl
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
 source $::env(PROJECT_DIR)/flow/sram_inputs.tcl
+detailed_placement
 global_connect
 
 # Lower adjustments here rather than in the floorplan, where the placer would

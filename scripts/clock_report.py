@@ -90,7 +90,9 @@ def give_up(text):
     sys.exit(2)
 
 
-def parasitics_command(kind, flow):
+def parasitics_command(kind, flow, spef=None):
+    if spef is not None:
+        return f"read_spef {spef}"
     if kind == "placement":
         return "estimate_parasitics -placement"
     if kind == "global_route":
@@ -101,11 +103,16 @@ def parasitics_command(kind, flow):
 def run_corner(args, corner):
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    spef = None
+    if args.spef_dir is not None:
+        spef = os.path.join(args.spef_dir, f"{CORNERS[corner]}.spef")
+        if not os.path.exists(spef):
+            give_up(f"{spef} not found")
     script = SESSION.format(
         db=args.db, sdc=args.sdc, flow=flow, sram=SRAM,
         liberty=KIT.format(pdk=pdk, corner=CORNERS[corner]),
         sram_liberty=f"build/views/{SRAM}_TT_1p8V_25C.lib",
-        parasitics=parasitics_command(args.parasitics, flow))
+        parasitics=parasitics_command(args.parasitics, flow, spef))
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)
         path = handle.name
@@ -139,6 +146,8 @@ def main():
                         help="default: ss and ff")
     parser.add_argument("--parasitics", choices=["placement", "global_route", "extract"],
                         default="placement")
+    parser.add_argument("--spef-dir", help="folder with one SPEF a corner, named as the Liberty corner "
+                        "(sign-off's parasitics folder); replaces --parasitics")
     parser.add_argument("--max-skew", type=float, default=0.6, help="ns")
     parser.add_argument("--max-insertion", type=float, default=3.5, help="ns")
     parser.add_argument("--min-gated", type=float, default=90.0, help="percent of flops")

@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool run")
     parser.add_argument("--tlast-with-tvalid", action="store_true",
                         help="sample m_axis_tlast only while m_axis_tvalid is high")
+    parser.add_argument("--stitched", action="store_true",
+                        help="scan chains are stitched, so scan_out shows data flops and is not sampled")
     args = parser.parse_args()
 
     started = time.time()
@@ -79,6 +81,8 @@ def main():
              str(SRAM_MODEL), str(netlist), str(TESTBENCH)],
             args.work / "compile.log", args.timeout)
         plusargs = ["+tlast_with_tvalid"] if args.tlast_with_tvalid else []
+        if args.stitched:
+            plusargs.append("+stitched")
         output = run([vvp, "-n", str(image)] + plusargs, args.work / "simulate.log", args.timeout)
 
         for line in output.splitlines():

@@ -37,7 +37,7 @@ def main():
             continue
         area = master.getWidth() * master.getHeight() / dbu ** 2
         cells += area
-        if re.match(r"hold\d+$", inst.getName()):
+        if re.match(r"hold\d+$", inst.getName().rsplit("/", 1)[-1]):
             hold += area
             count += 1
     if cells == 0:

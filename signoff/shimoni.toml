@@ -36,6 +36,28 @@ sdc = ["constraints/shimoni_shift.sdc"]
 name = ["u_*/u_sram/addr0*", "u_*/u_sram/wmask0*", "u_*/u_sram/addr1*"]
 reason = "the kit's 0.04 ns input slew limit lies below what any cell drives"
 
+# The registers are narrower than the APB bus. Read data above bit 15 carries
+# only the ID word, and write data above bit 15 reaches no register.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[20]", "apb_prdata[21]",
+         "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits of the ID word that are 0, and no other register is wider than 16 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+         "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+         "apb_pwdata[31]"]
+reason = "no writable register is wider than 16 bits"
+
+# Synthesis drops the angle registers' low bits that the quadrant fold and
+# the angle table keep at 0, so the bits that they feed have no proved match.
+[[retimed]]
+registers = ["u_cordic_base.z_stage*", "u_cordic_prev.z_stage*"]
+reason = "constant low bits of the CORDIC angle pipeline removed by synthesis"
+
 # Scan flops replace the plain ones after synthesis and the flow stitches the
 # chains, so the synthesised netlist has neither.
 [[inserted]]

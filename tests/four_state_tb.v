@@ -13,6 +13,10 @@ module four_state_tb;
   reg tlast_with_tvalid;
   initial tlast_with_tvalid = $test$plusargs("tlast_with_tvalid");
 
+  // +stitched leaves scan_out out of the sampling
+  reg stitched;
+  initial stitched = $test$plusargs("stitched");
+
   reg        clk = 1'b0;
   reg        apb_clk = 1'b0;
   reg        rst_n = 1'b0;
@@ -53,7 +57,9 @@ module four_state_tb;
 
   // Sampling starts at the first edge of the reset, since the outputs must
   // be known while the block is held in reset too. Counters 2 to 10 are
-  // scan_out.
+  // scan_out, which is sampled only while its chain is tied off: once the
+  // chains are stitched it shows the last flop of a chain, and data flops
+  // have no reset.
   localparam OUTPUTS = 13;
   integer samples = 0;
   integer unknowns = 0;
@@ -91,8 +97,9 @@ module four_state_tb;
     sample(0, m_axis_tvalid);
     if (!tlast_with_tvalid || m_axis_tvalid === 1'b1)
       sample(1, m_axis_tlast);
-    for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1)
-      sample(2 + bit_index, scan_out[bit_index]);
+    if (!stitched)
+      for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1)
+        sample(2 + bit_index, scan_out[bit_index]);
   end
 
   always @(posedge apb_clk) begin
