@@ -166,9 +166,11 @@ picture: place
 	  $(OPENROAD) -no_splash -exit flow/save_image.tcl
 	convert build/shimoni_placement.png -resize 800x -colors 32 doc/images/placement.png
 
+# doc/images/layout.png is this picture, scaled to 800 pixels with ImageMagick
 layout-picture: final
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=build/shimoni_layout.png \
 	IMAGE_WIDTH=1200 $(OPENROAD) -no_splash -exit flow/save_image.tcl
+	convert build/shimoni_layout.png -resize 800x -colors 32 doc/images/layout.png
 
 # Sign-off of the build that signoff/shimoni.toml names under [files], from
 # a clean checkout to GDS, then the project's own checks on the same layout.

@@ -497,26 +497,33 @@ Utilisation is the standard-cell area at the floorplan (scan flops and taps
 included, before the clock tree and repair) over the core area outside the
 macros and their halos. The figure that counts the macros says nothing about
 routability, so it is not used. The numbers below are from the floorplan
-report of the placement run P3 (runs table).
+report of the routed run R2 (runs table).
 
 =====================================================  ==============
 item                                                   value
 =====================================================  ==============
-logic area (synthesis, W = 8)                          316,117 um2
-scan flops (3,997)                                     107,559 um2
-ties and taps (estimate)                               17,672 um2
-standard-cell area                                     441,348 um2
+logic area (synthesis, W = 8)                          313,859 um2
+scan flops (3,997)                                     148,608 um2
+ties and taps (estimate)                               18,938 um2
+standard-cell area                                     481,404 um2
 six macros with 6 um halos                             1,757,175 um2
-core area outside macros and halos at 45%              978,424 um2
+core area outside macros and halos                     1,055,734 um2
+utilisation                                            45.6%
 =====================================================  ==============
 
 Three macros of 683.1 um and the channels fix the core width at 2,186.38 um
 (west strip 40.02 um, channel A 42.32 um, channel B 54.74 um). The remaining
-free area then sets the band between the macro rows at 418.12 um, and the core
-is 2,186.38 x 1,251.20 um (1.75:1). That is the nearest to 1.6:1 the three
+free area then sets the band between the macro rows at 453.48 um, and the core
+is 2,186.38 x 1,286.56 um (1.70:1). That is the nearest to 1.6:1 the three
 macro columns allow, because narrower channels would not carry their pins and
-routes, and a lower band would raise the utilisation. The die is 2,206.62 x
-1,281.12 um.
+routes, and a lower band would raise the utilisation. The die is 2,212.14 x
+1,316.48 um.
+
+The band height is then rounded, a few rows either way, so that every macro
+edge with pins lies about 0.8 um inside a global-routing cell (6.9 um, 15 met2
+tracks), and the core is shifted east for the same on its east edge. With
+the north edge 2.76 um inside a cell, the tied port-1 pins there overflowed in
+global routing (run R1).
 
 Channels and pins
 -----------------
@@ -524,8 +531,8 @@ Channels and pins
 ``s_axis_*`` enter on the west edge and ``m_axis_*`` leave on the east edge,
 both at the height of the band. The south pins are split over the two south
 channels. The 79 APB pins use channel B, and the 22 scan, test, ``clk`` and
-``rst_n`` pins use channel A, which is nearer the die's centre (349 um against
-383 um). Soft blockages cover both channels, so the placer leaves them to
+``rst_n`` pins use channel A, which is nearer the die's centre (346 um against
+386 um). Soft blockages cover both channels, so the placer leaves them to
 routing, and the APB slave and the root clock gates are placed in the band at
 the channel mouths.
 

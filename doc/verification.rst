@@ -364,8 +364,11 @@ script                             measures
 Each was seen to fail once on a bad input. The floorplan check failed on a DEF
 with one SRAM rotated and ``clk`` moved, the four-state check on a netlist
 with a control flop's reset removed, and the scan check on a chain cut in the
-netlist. The clock report failed on its own first layout (C2), and the
-hold-buffer check with its limit set below the measured share.
+netlist. The clock report failed on its own first layout (C2), the
+hold-buffer check with its limit set below the measured share, and the
+idle-power check with the busy window taken as idle (``--idle-window busy``).
+The floorplan check's layer item failed R2 wrongly at first, because it took
+met4 for routing level 4 while li1 is level 1 in this kit.
 
 Not covered
 ===========

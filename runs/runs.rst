@@ -20,11 +20,17 @@ C1     global placement (CI)         --         --         --       --        --
 C2     clock tree, leaf gates        -1.000     -6.379     +0.475   --        --     75,560   0.413        `C2 <c2.rst>`_
 C3     clock tree, no leaf gates     +0.360     0          +0.066   --        --     75,415   0.448        `C2 <c2.rst>`_
 C4     clock tree, gates at mouth    --         --         --       --        --     75,415   0.448        `C2 <c2.rst>`_
+R1     GDS, sign-off                 -5.334     --         +0.044   0         0      80,014   0.497        `R1 <r1.rst>`_
+R2     GDS, sign-off                 -3.086     --         +0.054   0         0      78,048   0.493        `R2 <r2.rst>`_
 =====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
 
 Cells are Yosys's count for S1, S2, C2, C3 and C4, and the placed instances
 without taps and fill for P1 to C1. C2 to C4 give the slack of their
-placement before the tree, and C4 reused C3's placement.
+placement before the tree, and C4 reused C3's placement. R1 and R2 give
+sign-off's figures on the routed layout with extracted parasitics and
+propagated clocks: the worst setup slack over both modes and all corners (in
+func at ss alone, -0.130 and +0.211 ns), the worst hold slack, and the placed
+cells. Overflow is global routing's, DRC sign-off's.
 
 Cells by unit
 =============

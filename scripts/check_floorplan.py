@@ -285,6 +285,8 @@ def check_layers(block, config_path, report):
     top = max((int(high[3:]) for _, high in layers), default=None)
     report.check(top is not None and top <= int(TOP_SIGNAL_LAYER[3:]), "layers/global_route",
                  f"set_routing_layers up to met{top}" if top else "no set_routing_layers in the global-route hook")
+    # li1 is routing level 1 in this kit, so met4 is level 5
+    top_level = block.getDb().getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
     above = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
@@ -292,7 +294,7 @@ def check_layers(block, config_path, report):
         for swire in net.getSWires():
             for box in swire.getWires():
                 layer = box.getTechLayer()
-                if layer is not None and layer.getRoutingLevel() > int(TOP_SIGNAL_LAYER[3:]):
+                if layer is not None and layer.getRoutingLevel() > top_level:
                     above += 1
         wire = net.getWire()
         if wire is not None:
@@ -303,7 +305,7 @@ def check_layers(block, config_path, report):
                 if opcode == odb.dbWireDecoder.END_DECODE:
                     break
                 layer = decoder.getLayer()
-                if layer is not None and layer.getRoutingLevel() > int(TOP_SIGNAL_LAYER[3:]):
+                if layer is not None and layer.getRoutingLevel() > top_level:
                     above += 1
     report.check(above == 0, "layers/signals", f"{above} signal wires above {TOP_SIGNAL_LAYER}")
 
