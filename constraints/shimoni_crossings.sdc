@@ -52,10 +52,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] \
 # Asynchronous clocks, no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_pins u_apb_registers/u_sweep_count_sync/*/D]
 
-# core reset indicator, rst_n pin to APB
-# The pin is timed against clk, and its level reaches the APB side through a
-# two-flop synchroniser.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] \
+# core reset indicator, core to APB
+# A level from the core reset synchroniser's output flop, taken ahead of the
+# test-mode bypass, into a two-flop synchroniser.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] \
   -to [get_pins u_apb_registers/u_core_reset_sync/*/D]
 # Asynchronous clocks, no hold relation.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins u_apb_registers/u_core_reset_sync/*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_apb_registers/u_core_reset_sync/*/D]

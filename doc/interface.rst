@@ -75,6 +75,11 @@ CTRL reads 0. STATUS after an APB reset reads CAPTURE_BUSY = 1 for the first
 APB cycles until the core's capture acknowledge is seen low, and the other bits
 as the core reports them.
 
+CORE_RESET follows the core's internal reset through a two-flop synchroniser
+on ``apb_clk``. It reads 1 from two or three ``apb_clk`` edges after ``rst_n``
+falls until two or three ``apb_clk`` edges after the core's release, which is
+the second ``clk`` edge after ``rst_n`` rises.
+
 Transfers and errors
 --------------------
 
@@ -106,7 +111,9 @@ Where requests meet
    * - Capture requested while one is in progress
      - PSLVERR, no effect. The first request goes on.
    * - Capture requested while the core is in reset
-     - PSLVERR, no effect.
+     - PSLVERR, no effect, once CORE_RESET reads 1.
+   * - Capture requested after ``rst_n`` falls and before CORE_RESET reads 1
+     - Accepted. The request stays, and the core captures on the first complete sweep after its release.
    * - Capture requested, core reset before the capture sweep starts
      - The request stays. The core captures on the first sweep after its release.
    * - Capture sweep with a protocol error
@@ -131,6 +138,15 @@ Where requests meet
      - The transfer waits (``apb_pready`` low) until the slave is out of reset, two ``apb_clk`` edges after the release, then completes normally.
    * - Beat in the first cycle after ``rst_n`` rises
      - Dropped, as is every beat up to the first TLAST.
+   * - Core reset alone after an odd number of error events
+     - The core's toggle returns to 0 while the APB side holds 1. The change is ignored, because CORE_RESET is seen first. The sticky bits keep their values and no new error is reported.
+   * - APB reset alone after an odd number of error events
+     - The sticky bits clear. The toggle levels that the synchronisers fill with after the reset are taken as seen, so no error is reported.
+   * - Both resets together in mid-traffic
+     - Both sides return to their reset values. Beats are dropped up to and including the first TLAST after ``rst_n`` rises, and outputs stay zero until a new capture.
+
+Each reset pin must be held low for at least four cycles of its own clock with
+that clock running: ``rst_n`` for 48.8 ns, ``apb_rst_n`` for 80 ns.
 
 Test mode
 =========

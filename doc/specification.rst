@@ -383,7 +383,7 @@ capture acknowledge (level)       core to APB                  two-flop synchron
 baseline valid                    core to APB                  two-flop synchroniser
 gap and length error events       core to APB                  toggles, three-flop synchronisers
 sweep count (16 bits)             core to APB                  Gray code, two-flop synchronisers
-``rst_n``                         pin to APB                   two-flop synchroniser (core in reset)
+core in reset (level)             core to APB                  two-flop synchroniser
 ``rst_n``, ``apb_rst_n``          pin to own domain            reset synchroniser
 ================================  ===========================  =============================================
 
@@ -416,6 +416,27 @@ two-flop synchroniser. A core reset alone clears the pipeline, the valid bits,
 the settings shadow (to the register defaults), the capture state, baseline
 valid and the sweep count. An APB reset alone restores the register defaults
 and withdraws any capture request. The datapath keeps running.
+
+The core-in-reset level that STATUS.CORE_RESET shows is the output flop of the
+core's reset synchroniser, taken ahead of the test-mode bypass, so no port
+reaches the APB side through logic in either mode. CORE_RESET therefore
+follows the core's own reset. It rises two or three ``apb_clk`` edges after
+``rst_n`` falls, and falls two or three ``apb_clk`` edges after the second
+``clk`` edge that follows the release of ``rst_n``. A capture request that is
+written before CORE_RESET rises is not refused. It stays, and the core serves
+it with the first complete sweep after its release.
+
+The sticky error bits see events through toggles, and a toggle returns to 0 in
+a core reset. The APB side ignores a toggle change while CORE_RESET is 1 and
+for the first four ``apb_clk`` edges after its own reset, and the core-in-reset
+level crosses in two flops against the toggles' three, so it is seen first. A
+reset of either side alone therefore never sets an error bit. A core reset
+alone leaves the bits as they were, and an APB reset alone clears them.
+
+Each reset pin must be held low for at least four cycles of its own clock,
+with that clock running: ``rst_n`` for 48.8 ns of ``clk`` and ``apb_rst_n`` for
+80 ns of ``apb_clk``. A shorter pulse still resets the flops, but the APB side
+may then miss the core reset in CORE_RESET.
 
 Modes. In ``test_mode`` the clock gates are enabled by ``scan_en`` through
 their test pin, and the reset synchronisers are bypassed so that the reset pins

@@ -3,7 +3,8 @@ module reset_synchroniser (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset_n_sync
+  output logic reset_n_sync,
+  output logic reset_n_flop
 );
 
   logic [1:0] stage;
@@ -18,5 +19,8 @@ module reset_synchroniser (
 
   // Scan bypass, the pin drives the flops directly
   assign reset_n_sync = test_mode ? reset_n : stage[1];
+
+  // Output flop ahead of the bypass, for crossings out of this domain
+  assign reset_n_flop = stage[1];
 
 endmodule

@@ -40,20 +40,23 @@ module shimoni
 
   // Resets
   logic core_rst_n;
+  logic core_rst_n_flop;
   logic apb_sync_rst_n;
 
   reset_synchroniser u_core_reset (
     .clk          (clk),
     .reset_n      (rst_n),
     .test_mode    (test_mode),
-    .reset_n_sync (core_rst_n)
+    .reset_n_sync (core_rst_n),
+    .reset_n_flop (core_rst_n_flop)
   );
 
   reset_synchroniser u_apb_reset (
     .clk          (apb_clk),
     .reset_n      (apb_rst_n),
     .test_mode    (test_mode),
-    .reset_n_sync (apb_sync_rst_n)
+    .reset_n_sync (apb_sync_rst_n),
+    .reset_n_flop ()
   );
 
   // Section clocks
@@ -138,7 +141,7 @@ module shimoni
     .capture_request     (capture_request),
     .capture_acknowledge (capture_acknowledge),
     .baseline_valid      (baseline_valid),
-    .core_rst_n          (rst_n),
+    .core_rst_n          (core_rst_n_flop),
     .gap_toggle          (gap_toggle),
     .length_toggle       (length_toggle),
     .sweep_count         (sweep_count)

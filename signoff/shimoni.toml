@@ -93,10 +93,9 @@ reason = "error event toggles into three-flop synchronisers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n"]
+from = ["u_core_reset/stage*"]
 to = ["u_apb_registers/u_core_reset_sync/*"]
-modes = ["func"]
-reason = "the core reset pin's level for the APB core-reset indicator"
+reason = "the core reset synchroniser's output level for the APB core-reset indicator"
 
 [[crossing]]
 scheme = "reset"
