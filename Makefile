@@ -16,7 +16,7 @@ RESULTS = $(WORK)/results/sky130hd/shimoni/base
 LOGS = $(WORK)/logs/sky130hd/shimoni/base
 REPORTS = $(WORK)/reports/sky130hd/shimoni/base
 STAMPS = $(WORK)/stamps
-VIEWS = build/views
+SRAM_VIEWS = build/views
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -32,21 +32,21 @@ TOOLS = $(shell yosys -V; $(OPENROAD) -version)
 SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|ADDER|ADDITIONAL_LIBS)
 SETTINGS = ^[^\#]
 
-.PHONY: all views synth floorplan place place-gp cts grt route final timing ci ci-function ci-flow ci-checks \
+.PHONY: all sram-views synth floorplan place place-gp cts grt route final timing ci ci-function ci-flow ci-checks \
   triage picture layout-picture signoff signoff-scripts clean
 
 all: place
 
 # run-time copies of the SRAM views
-views:
+sram-views:
 	$(STAMP) $(STAMPS)/views \
 	  --in flow/make_views.py \
 	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef \
 	    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib \
-	  --out $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
-	  -- $(PYTHON) flow/make_views.py --out $(VIEWS)
+	  --out $(SRAM_VIEWS)/$(SRAM).lef $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	  -- $(PYTHON) flow/make_views.py --out $(SRAM_VIEWS)
 
-synth: views
+synth: sram-views
 	$(STAMP) $(STAMPS)/yosys \
 	  --in $(RTL) flow/synth.tcl $(STAMPS)/views \
 	  --lines '$(SYNTH_SETTINGS)' flow/config.mk \
@@ -99,7 +99,7 @@ grt: cts
 	$(STAMP) $(STAMPS)/grt \
 	  --in $(STAMPS)/cts flow/pre_global_route.tcl flow/port_buffers.tcl flow/sram_inputs.tcl \
 	    flow/post_global_route.tcl \
-	    $(VIEWS)/$(SRAM).lef \
+	    $(SRAM_VIEWS)/$(SRAM).lef \
 	  $(BACKEND) \
 	  --out $(RESULTS)/5_1_grt.odb \
 	  -- sh -c '$(ORFS) do-5_1_grt && cp flow/stage_built.sdc $(RESULTS)/5_1_grt.sdc'
@@ -136,7 +136,7 @@ ci: ci-function ci-flow
 
 # model self-test, committed cases against a fresh generation, then sign-off's
 # lock, design, bench, coverage and mutant checks
-ci-function: views
+ci-function: sram-views
 	python3 tests/test_model.py
 	python3 tests/generate_cases.py --check
 	mkdir -p build/signoff
