@@ -33,7 +33,7 @@ SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|ADDER|ADDITIONAL_LIB
 SETTINGS = ^[^\#]
 
 .PHONY: all sram-views synth floorplan place place-gp cts grt route final timing ci ci-function ci-flow ci-checks \
-  triage picture layout-picture signoff signoff-scripts clean
+  triage picture layout-picture signoff signoff-scripts signoff-checks signoff-clock-report clean
 
 all: place
 
@@ -174,34 +174,46 @@ layout-picture: final
 
 # Sign-off of the build that signoff/shimoni.toml names under [files], from
 # a clean checkout to GDS, then the project's own checks on the same layout.
-# Every check runs even when one before it fails.
+# The simulation checks run beside the sign-off command, and the clock report
+# after it, because it reads sign-off's parasitics. Every check runs even when
+# one before it fails.
 SIGNOFF_WORK ?= build/pnr
 SIGNOFF_RESULTS = $(SIGNOFF_WORK)/results/sky130hd/shimoni/base
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CHECKS = $(SIGNOFF_WORK)/checks
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
 
 signoff:
 	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) final
-	mkdir -p $(dir $(SIGNOFF_OUT))
+	mkdir -p $(dir $(SIGNOFF_OUT)) $(SIGNOFF_CHECKS)
 	status=0; \
+	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-checks > $(SIGNOFF_OUT).checks.log 2>&1 & \
+	checks=$$!; \
 	$(SIGNOFF) run signoff/shimoni.toml -D work=$(notdir $(SIGNOFF_WORK)) -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT) --record \
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 40 $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-clock-report || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT).checks.log; \
 	exit $$status
 
-signoff-scripts:
+# the project's checks of the routed database, one after the other
+signoff-scripts: signoff-checks signoff-clock-report
+
+signoff-clock-report:
+	$(PYTHON) scripts/clock_report.py --db $(FINAL_ODB) --spef-dir $(SIGNOFF_OUT)/parasitics
+
+signoff-checks:
 	status=0; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --db $(FINAL_ODB) \
 	  --settings flow/config.mk --floorplan $(SIGNOFF_WORK)/floorplan/floorplan.mk \
 	  --floorplan-db $(SIGNOFF_RESULTS)/2_floorplan.odb --chains || status=1; \
-	$(PYTHON) scripts/clock_report.py --db $(FINAL_ODB) --spef-dir $(SIGNOFF_OUT)/parasitics || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/hold_buffers.py --db $(FINAL_ODB) || status=1; \
-	$(PYTHON) scripts/idle_power.py $(FINAL_ODB) --work build/checks/idle_power || status=1; \
-	$(PYTHON) scripts/four_state_reset.py $(FINAL_ODB) --stitched --work build/checks/four_state_final \
+	$(PYTHON) scripts/four_state_reset.py $(FINAL_ODB) --stitched --work $(SIGNOFF_CHECKS)/four_state \
 	  || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work build/checks/scan_shift_final || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(SIGNOFF_CHECKS)/scan_shift || status=1; \
+	$(PYTHON) scripts/idle_power.py $(FINAL_ODB) --work $(SIGNOFF_CHECKS)/idle_power || status=1; \
 	exit $$status
 
 include flow/checks.mk

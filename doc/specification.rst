@@ -538,7 +538,8 @@ free area then sets the band between the macro rows at 453.48 um, and the core
 is 2,186.38 x 1,286.56 um (1.70:1). That is the nearest to 1.6:1 the three
 macro columns allow, because narrower channels would not carry their pins and
 routes, and a lower band would raise the utilisation. The die is 2,212.14 x
-1,316.48 um.
+1,316.48 um (1.68:1), because the routing margin between core and die adds the
+same 25 to 30 um to both sides. The outline is frozen at these figures.
 
 The band height is then rounded, a few rows either way, so that every macro
 edge with pins lies about 0.8 um inside a global-routing cell (6.9 um, 15 met2
@@ -595,5 +596,31 @@ the delay-oriented mapping builds the arithmetic from small gates (5.5 um2 a
 cell on average, against the 9.5 to 14 um2 of the estimate), so the count is
 twice the estimate. The differentiator held 9,540 cells, and no W in 8 to 32
 brings the total near 37,000. W = 8, the smallest, comes nearest, and the
-synthesis at W = 8 (run S2) gives 75,560 cells. The count by unit is in the
-runs table.
+synthesis at W = 8 (run S2) gives 75,560 cells.
+
+The requirements' 37,000 cells is an estimate, so the planned size is
+corrected to the measured one. The block is planned at about 75,500
+synthesised cells (0.41 mm2 of logic) and, with scan, the clock tree and
+repair, about 78,000 placed cells. The units of the W = 8 synthesis (run S2)
+are:
+
+=========================================  ======
+unit                                       cells
+=========================================  ======
+``u_mult_base``, ``u_mult_prev`` (each)    16,173
+``u_cordic_base``, ``u_cordic_prev``       12,601
+(each)
+``u_scaler``                               7,318
+``u_differentiator``                       3,738
+``u_unwrapper``                            1,730
+``u_norm_base``, ``u_norm_prev`` (each)    1,273
+``u_unwrap_memory``                        771
+``u_trace_memory``                         650
+``u_apb_registers``                        519
+``u_core_control``                         239
+other control and wrappers                 501
+total                                      75,560
+=========================================  ======
+
+The conjugate multipliers and the CORDICs hold three quarters of the cells.
+Area recovery there is later work and does not change the RTL now.
