@@ -71,9 +71,10 @@ offset   name         access  reset        fields
 0x14     SWEEP_COUNT  R       0            bits 15:0 number of TLAST beats accepted, wrapping
 =======  ===========  ======  ===========  ===================================================
 
-CTRL reads 0. STATUS after an APB reset reads CAPTURE_BUSY = 1 for the first
-APB cycles until the core's capture acknowledge is seen low, and the other bits
-as the core reports them.
+CTRL reads 0. After an APB reset the slave answers no transfer until its
+synchronisers have filled, so the first STATUS read shows the core's state
+(baseline valid, capture acknowledge, core in reset) and SWEEP_COUNT the
+core's count.
 
 CORE_RESET follows the core's internal reset through a two-flop synchroniser
 on ``apb_clk``. It reads 1 from two or three ``apb_clk`` edges after ``rst_n``
@@ -135,7 +136,7 @@ Where requests meet
    * - APB reset alone
      - THRESHOLD, SCALE, sticky errors and the capture request return to reset values. The defaults reach the core and apply from the first sweep that starts 256 clk cycles or more after ``apb_rst_n`` rises. Errors in the stream during the APB reset, and in the four ``apb_clk`` cycles after it, may be lost. The stream runs on.
    * - Access in the first APB cycle after ``apb_rst_n`` rises
-     - The transfer waits (``apb_pready`` low) until the slave is out of reset, two ``apb_clk`` edges after the release, then completes normally.
+     - The transfer waits (``apb_pready`` low) until the slave is out of reset and its synchronisers have filled. ``apb_pready`` rises at the seventh ``apb_clk`` edge after ``apb_rst_n`` rises, and the transfer then completes normally. A capture request among them is refused only if CAPTURE_BUSY or CORE_RESET is 1 by then.
    * - Beat in the first cycle after ``rst_n`` rises
      - Dropped, as is every beat up to the first TLAST.
    * - Core reset alone after an odd number of error events

@@ -182,6 +182,8 @@ module apb_registers (
 
   // A waited access phase is treated like a setup phase, so that a transfer
   // held by pready after reset still gets its read data and error answer.
+  // pready stays low until the synchronisers have filled, because a read
+  // before that returns their reset values instead of the core's state.
   assign setup = psel && !(penable && pready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,7 +192,7 @@ module apb_registers (
       prdata <= '0;
       pslverr <= 1'b0;
     end else begin
-      pready <= 1'b1;
+      pready <= settle_count == 3'd4;
       if (setup) begin
         prdata <= pwrite ? '0 : read_value;
         pslverr <= !mapped || (pwrite && (read_only || capture_refused));

@@ -265,6 +265,15 @@ module shimoni
     .out_prev             (trace_prev)
   );
 
+  // Every trace memory access on an edge that the front gate passes
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (enable_front || scan_en
+              || !(base_even_select || base_odd_select || prev_even_select || prev_odd_select))
+        else $error("trace memory access on an edge that the front gate stops");
+    end
+  end
+
   ram_512x32 u_base_even (
     .clk        (clk_front),
     .select     (base_even_select),
@@ -458,6 +467,14 @@ module shimoni
     .stored_phase    (stored_phase),
     .stored_quality  (stored_quality)
   );
+
+  // Every unwrap memory access on an edge that the unwrap gate passes
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (enable_unwrap || scan_en || !(unwrap_even_select || unwrap_odd_select))
+        else $error("unwrap memory access on an edge that the unwrap gate stops");
+    end
+  end
 
   ram_512x32 u_unwrap_even (
     .clk        (clk_unwrap),
