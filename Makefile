@@ -194,6 +194,7 @@ signoff:
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 40 $(SIGNOFF_OUT).log; \
 	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-clock-report || status=1; \
+	$(MAKE) --no-print-directory -j 2 NUM_CORES=1 views || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT).checks.log; \
 	exit $$status
@@ -217,6 +218,7 @@ signoff-checks:
 	exit $$status
 
 include flow/checks.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(WORK)
