@@ -63,11 +63,11 @@
       "+test=capture",
       "+test=wrap",
       "+test=fades",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset +then=first_cycle,reset_capture",
+      "+test=apb_reset +then=odd_errors,both_resets",
       "+test=protocol",
       "+test=extremes",
-      "+test=registers",
+      "+test=registers +then=test_mode",
       "+test=precision",
       "+test=corners"
     ]

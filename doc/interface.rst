@@ -84,9 +84,10 @@ the second ``clk`` edge after ``rst_n`` rises.
 Transfers and errors
 --------------------
 
-The slave has no wait states once out of reset. ``apb_pready`` is high in
-every access phase. ``apb_prdata`` and ``apb_pslverr`` are registered at the
-setup phase (``psel`` high, ``penable`` low) and held through the access phase.
+The slave has no wait states once its synchronisers have filled after an APB
+reset (see below). ``apb_pready`` is then high in every access phase.
+``apb_prdata`` and ``apb_pslverr`` are registered at the setup phase (``psel``
+high, ``penable`` low) and held through the access phase.
 A read returns the register value at that setup edge. A write takes effect at
 the end of the access phase, unless it answers an error.
 

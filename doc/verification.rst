@@ -31,8 +31,10 @@ zeroed would depend on one. Outputs are zero until a capture, so a correct
 case never hits it. The engine raises the same exception when the documents
 leave the result open, and the generator must then change the case:
 
-* a TLAST beat within four cycles after ``rst_n`` rises, which may or may not
-  end the dropping;
+* a TLAST beat at the third or fourth ``clk`` edge after ``rst_n`` rises,
+  which may or may not end the dropping (beats at the first two edges are
+  ignored, and in test mode the pin releases the core at once, so there is
+  no open edge);
 * a change of THRESHOLD or SCALE between two sweeps that start fewer than 30
   cycles apart, because a stage can then take the later sweep's copy.
 
@@ -86,6 +88,9 @@ check                                                    what it shows
                                                          where the window reaches the error
 ``outputs_zero_until_capture_and_after_core_reset``      zero before a capture and after a core reset, dropping up
                                                          to the first TLAST, sweep count cleared
+``tlast_at_release_depends_on_test_mode``                a TLAST at the first or second edge after the release
+                                                         ends the dropping in test mode only, and one at the
+                                                         third edge raises ``Unpredictable``
 ``unknown_memory_is_refused``                            an output that depends on unwritten memory raises
                                                          ``Unpredictable``
 =======================================================  ============================================================
@@ -105,7 +110,8 @@ clocks the engine over the stream and the 64-cycle drain. It places each
 transfer in time with the testbench's clocks (``clk`` 12.207 ns, ``apb_clk``
 20 ns, both low at time 0). A transfer begins at the first ``apb_clk`` edge
 after its start cycle and after the previous one has ended, and we allow it
-four ``apb_clk`` edges, three more for the first transfer after an APB reset.
+four ``apb_clk`` edges, three more for the first transfer after an APB reset
+(``apb_pready`` rises at the seventh edge after ``apb_rst_n`` rises).
 The documents leave the crossing times open within bounds, so every effect of
 a transfer or a reset is given a window and the generator keeps the cases out
 of it:
@@ -125,9 +131,32 @@ CORE_RESET change. A read can be marked to tolerate a window, and the
 uncertain bits are then left out of its compare mask. Only one read in all
 runs uses that (STATUS right after a core reset, with CORE_RESET masked).
 
+The reset cases need some transfers at a known edge. A transfer marked exact
+must start on a bus that is free for certain, so its setup edge is known, and
+its CORE_RESET is then timed in ``apb_clk`` edges rather than given a window.
+Counting from the first edge after ``rst_n`` falls, a setup edge up to the
+next one sees 0, the edge after that is open, and later ones see 1. The same
+holds after the core's release at the second ``clk`` edge after ``rst_n``
+rises. An exact transfer on the open edge stops the generator.
+
+A transfer that waits behind an APB reset gets the core's state, as the
+interface states. BASELINE_VALID, CORE_RESET and SWEEP_COUNT are the core's,
+CAPTURE_BUSY is the core's capture acknowledge (open for 100 cycles after a
+capture finishes) and the sticky bits are 0. A capture request there is
+refused only if one of the two busy bits is 1. For every transfer the
+generator also writes the number of wait states where it is known. There are
+none once ``apb_pready`` has risen for certain. Behind an APB reset whose
+timing is exact, a transfer whose setup edge is the k-th edge after
+``apb_rst_n`` rises waits 7 - k edges, so the first one waits six. An APB reset
+in test mode stops the generator, because the pin then bypasses the reset
+synchroniser and ``apb_pready`` would rise two edges sooner, and so does an
+APB reset whose first ``clk`` cycle after the release is not the one the case
+was built for.
+
 The generator also checks the purpose of every run against the model. It
 names the sweeps that must capture, those that must give a non-zero strain,
-those that must give zero strain with a non-zero quality, and the bins that
+those that must give zero strain with a non-zero quality, those that must be
+dropped (no output beat from any of their input cycles), and the bins that
 must be faded. For a settings change it forks the engine at bin 0 of the
 sweep that should use the new values, replays that sweep with the old values,
 and requires different outputs, so the case proves that the core got the new
@@ -147,12 +176,17 @@ header line that starts with ``//``. Cycle numbers count rising edges of
 
 ``stream.hex`` has one line per cycle, sampled at that cycle's edge. The run
 ends after the last line and a drain of 64 cycles with TVALID low and
-``rst_n`` as on the last line. While TVALID is low the data bits are random in
-the gaps and protocol runs.
+``rst_n`` and ``test_mode`` as on the last line. While TVALID is low the data
+bits are random in the gaps, protocol and odd_errors runs. ``scan_in`` is
+random while ``test_mode`` is high and 0 otherwise, and ``scan_en`` is 0 in
+every run.
 
 ========  ===================
 bits      field
 ========  ===================
+45:37     ``scan_in``
+36        ``scan_en``
+35        ``test_mode``
 34        ``rst_n``
 33        ``s_axis_tlast``
 32        ``s_axis_tvalid``
@@ -162,19 +196,21 @@ bits      field
 ``apb.hex`` has one line per operation in order, and ends with kind 0xF. An
 operation begins at the first ``apb_clk`` edge after its start cycle and after
 the previous operation has finished. The testbench holds ``apb_rst_n`` low for
-the first four ``apb_clk`` cycles of every run before the first line.
+the first four ``apb_clk`` cycles of every case before the first line.
 
 ========  ===============================================================================
 bits      field
 ========  ===============================================================================
 159:136   start cycle
 135:132   kind: 1 write, 2 read, 3 APB reset (``apb_rst_n`` low for pwdata cycles), 0xF end
-131:128   flags: bit 0 expected ``pslverr``, bit 1 check ``pslverr``, bit 2 check ``prdata``
+131:128   flags: bit 0 expected ``pslverr``, bit 1 check ``pslverr``, bit 2 check ``prdata``,
+          bit 3 check the wait states
 127:120   ``paddr``
 119:88    ``pwdata``, or the reset length
 87:56     expected ``prdata``
 55:24     ``prdata`` compare mask
-23:0      zero
+23:8      zero
+7:0       expected wait states (access edges with ``apb_pready`` low)
 ========  ===============================================================================
 
 ``expect.hex`` has one line per output beat in order, and ends with a line of
@@ -198,9 +234,19 @@ workload run.
 Runs
 ====
 
-Every run starts with ``rst_n`` low for 8 cycles and one TLAST beat at cycle
-16 that ends the dropping. Together the runs take 181,379 cycles plus the
+Every case starts with ``rst_n`` low for 8 cycles and one TLAST beat at cycle
+16 that ends the dropping. Together the 17 cases take 243,946 cycles plus the
 drains, and the longest takes 23,549.
+
+Sign-off allows the bench twelve runs, so the five reset and test-mode cases
+do not get runs of their own. The testbench takes ``+then=a,b`` and replays
+those case folders after the one that ``+test`` names, in the same
+simulation: ``core_reset`` with ``first_cycle`` and ``reset_capture``,
+``apb_reset`` with ``odd_errors`` and ``both_resets``, and ``registers`` with
+``test_mode``. Each further case starts at the next 20 ns boundary with both
+clocks low and restarted, so it keeps the phase between the clocks that the
+generator assumes, and it begins with both resets like any other. An error
+names its case, and a case whose files cannot be read ends the run.
 
 ==============  ========  ====================================================================
 run             cycles    content
@@ -282,6 +328,41 @@ corners         8,995     Exact samples at the boundaries of steps 2 to 5, with 
                           whose change differs from the neighbour's increment by 0.47 to 0.499
                           turn, and increments of exactly half a turn next to a much weaker
                           product.
+first_cycle     22,026    A core reset in mid-sweep with a beat and a STATUS read in the first
+                          cycle after ``rst_n`` rises (CORE_RESET still 1). A TLAST beat and a
+                          capture request in that cycle (the sweep after it is dropped and the
+                          request answers PSLVERR), then a TLAST at the second edge behind a
+                          beat at the first, with a THRESHOLD write that a later sweep uses.
+                          An APB reset in mid-sweep with a beat and a STATUS read in the first
+                          APB cycle after it. A capture sweep and a measured sweep whose TLAST
+                          comes in the first cycle after ``apb_rst_n`` rises, with a SCALE
+                          write and a capture request waiting there (the request is taken and
+                          the next sweep captures). Three APB resets inside a 600-cycle core
+                          reset: the waiting transfer sees CORE_RESET 1 and the capture
+                          request is refused, and a read that starts four cycles after the
+                          release waits three edges.
+reset_capture   11,944    A capture request whose setup comes after ``rst_n`` falls in
+                          mid-sweep for the minimum four cycles, before CORE_RESET can read 1.
+                          It is taken, the rest of
+                          the sweep is dropped and the next complete sweep captures. The same
+                          with the stream stopped and an 80-cycle reset, where STATUS in the
+                          reset shows the request and a second request answers PSLVERR.
+odd_errors      10,603    One length and one gap error with LENGTH_ERROR cleared, so both
+                          core toggles are 1 while the bits read 0 and 1, then a four-cycle
+                          core reset that reports no error and keeps the bits. The same state
+                          again before an APB reset alone, which clears both bits and
+                          reports nothing, then the first new error of each kind. A third
+                          length error and a 100-cycle core reset with both bits set.
+both_resets     8,041     Both resets fall together in mid-sweep with a SCALE transfer under
+                          way and outputs in flight. The registers, STATUS and SWEEP_COUNT
+                          read their reset values, the rest of the sweep is dropped, the next
+                          sweep is unmeasured until a new capture, and the defaults are in
+                          use.
+test_mode       9,953     ``test_mode`` high with ``scan_en`` low and random ``scan_in``, with
+                          settings, a capture and a measured sweep. A core reset in mid-sweep,
+                          where the pin releases the core at once, so a TLAST in the first
+                          cycle after ``rst_n`` rises ends the dropping and the next sweep is
+                          taken. Back in functional mode the same reset drops the next sweep.
 ==============  ========  ====================================================================
 
 The corners run depends on the state that earlier sweeps leave in the memories.
@@ -308,7 +389,15 @@ random memory contents, then a capture                          capture
 wrap through 128 turns                                          wrap
 a faded sweep, then recovery                                    fades, workload
 settings at a boundary with no gap                              gaps
-each reset alone in mid-traffic, access in the first cycle      core_reset, apb_reset
+each reset alone in mid-traffic, access in the first cycle      core_reset, apb_reset,
+                                                                first_cycle
+capture between ``rst_n`` falling and CORE_RESET reading 1      reset_capture
+either reset alone after an odd number of error events          odd_errors
+both resets together in mid-traffic                             both_resets
+reset bypass in test mode                                       test_mode
+SRAM access only on edges its gate passes (design review R15)   assertions in
+                                                                ``shimoni``, every run;
+                                                                gaps
 early TLAST, two in a row, overlong sweep                       protocol
 the moving fade                                                 fades, workload
 capture request while the sweep marker is in flight             gaps
@@ -370,6 +459,13 @@ idle-power check with the busy window taken as idle (``--idle-window busy``).
 The floorplan check's layer item failed R2 wrongly at first, because it took
 met4 for routing level 4 while li1 is level 1 in this kit.
 
+The two assertions in ``shimoni`` check at every ``clk`` edge out of core
+reset that a trace memory select comes with ``enable_front`` and an unwrap
+memory select with ``enable_unwrap`` (or ``scan_en``). They fail in every run
+against a copy of the RTL whose unwrap enable closes eight cycles early. The
+gaps run adds bin 0 after long gaps, where a gate that opens late would lose
+the first access.
+
 Not covered
 ===========
 
@@ -382,12 +478,17 @@ Not covered
 * SWEEP_COUNT wrapping past 65,535.
 * A settings change next to a sweep shorter than the pipeline, and sweeps of
   seven beats or fewer followed at once by another.
-* A TLAST beat within four cycles after ``rst_n`` rises.
-* A core or APB reset after an odd number of error events. The documents do
-  not say whether the error crossings then show a stale error, so no run has
-  a protocol error before a reset.
-* Both resets together, other than at the start of every run.
-* The clock gates are checked only through the function, for example bin 0
-  after a long gap. Their enables are not observed.
-* Test mode beyond the shift itself. The capture cycle and the reset bypass
-  are not simulated, so control mutant 105 (the bypass) survives.
+* A TLAST beat at the third or fourth edge after ``rst_n`` rises, which the
+  documents leave open.
+* An unwrap enable that closes two cycles early. Every run passes against a
+  copy of the RTL with the unwrap section's last stage at 19 instead of 21,
+  and neither assertion fires, because the held write still finds the gate
+  open. The front and back enables were not tried this way.
+* A CORE_RESET indicator one ``apb_clk`` edge late. The interface allows two
+  or three edges, and a third synchroniser stage gives exactly the third edge
+  in a zero-delay simulation, so every run passes against such a copy. One
+  edge early is caught (reset_capture).
+* ``scan_en`` high with the functional clocks, the capture cycle of a scan
+  test, and an APB reset in test mode, where the pin bypasses the APB reset
+  synchroniser. The test_mode run covers the core reset bypass with
+  ``scan_en`` low.

@@ -186,6 +186,7 @@ class Engine:
 
         self.reset_low = False
         self.release_cycle = None
+        self.release_delay = 2
         self.dropping = True
         self.baseline_valid = False
         self.sweep_count = 0
@@ -205,7 +206,7 @@ class Engine:
         self.capture_requested = bool(level)
 
     # one rising edge of clk
-    def clock(self, rst_n=1, tvalid=0, tlast=0, data=0):
+    def clock(self, rst_n=1, tvalid=0, tlast=0, data=0, test_mode=0):
         self.cycle += 1
         cycle = self.cycle
 
@@ -216,15 +217,19 @@ class Engine:
         if self.reset_low:
             self.reset_low = False
             self.release_cycle = cycle
+            self.release_delay = 0 if test_mode else 2
             self.events.append((cycle, "core_release", None))
 
         # The internal reset is released at the second edge after rst_n
-        # rises. A TLAST within two edges of that point could end dropping
-        # or not, depending on the edge at which the synchroniser opens.
+        # rises, and beats at those two edges are ignored. A TLAST on the two
+        # edges after could end dropping or not, depending on the edge at
+        # which the synchroniser opens. In test mode the pin drives the flops
+        # and the first edge after the rise already sees the core running.
         since_release = cycle - self.release_cycle if self.release_cycle is not None else 99
-        if since_release < 4 and tvalid and tlast:
+        delay = self.release_delay
+        if delay and delay <= since_release < delay + 2 and tvalid and tlast:
             raise Unpredictable(f"TLAST at cycle {cycle}, too close to the core reset release")
-        if since_release < 2:
+        if since_release < delay:
             return
 
         if not tvalid:
@@ -389,14 +394,14 @@ class Engine:
         return used_before
 
     # self-check support
-    def idle(self, count, rst_n=1):
+    def idle(self, count, rst_n=1, test_mode=0):
         for _ in range(count):
-            self.clock(rst_n)
+            self.clock(rst_n, test_mode=test_mode)
 
-    def feed(self, samples, tlast=True):
+    def feed(self, samples, tlast=True, test_mode=0):
         """Beats on consecutive cycles, TLAST on the last one if tlast."""
         for n, (i, q) in enumerate(samples):
-            self.clock(1, 1, int(tlast and n == len(samples) - 1), pack(i, q))
+            self.clock(1, 1, int(tlast and n == len(samples) - 1), pack(i, q), test_mode)
         return self.sweeps[-1] if self.sweeps else None
 
     def finish(self):

@@ -29,18 +29,23 @@ BASELINE_VALID, CAPTURE_BUSY, CORE_RESET, LENGTH_ERROR, GAP_ERROR = (1 << n for 
 
 # apb.hex kinds and flags
 WRITE, READ, APB_RESET, END = 0x1, 0x2, 0x3, 0xF
-EXPECT_ERROR, CHECK_ERROR, CHECK_DATA = 0x1, 0x2, 0x4
+EXPECT_ERROR, CHECK_ERROR, CHECK_DATA, CHECK_WAITS = 0x1, 0x2, 0x4, 0x8
 
-# testbench clocks, both low at time 0
+# testbench clocks, both low at time 0, and inputs driven 1 ns after an edge
 CLK_PERIOD = 12.207
 APB_PERIOD = 20.0
+DRIVE_DELAY = 1.0
 DRAIN = 64
 
-# Upper bounds in apb_clk edges. A transfer needs two edges, and after an
-# APB reset pready stays low for two more.
+# Upper bounds in apb_clk edges. A transfer needs two edges. After an APB
+# reset pready rises at the seventh edge after apb_rst_n rises, which is at
+# most six edges after the transfer's first one.
 TRANSFER_EDGES = 4
 READY_EDGES = 3
 BENCH_APB_RESET = 4
+
+# apb_clk edge after the release at which pready rises
+READY_AFTER_RESET = 7
 
 # Windows in clk cycles in which a crossing may still be on its way. Sweep
 # starts, reads and CTRL writes are kept out of them.
@@ -78,6 +83,17 @@ def clk_cycle_after(time):
     return math.ceil(time / CLK_PERIOD - 0.5)
 
 
+def line_time(cycle):
+    """Time at which the bench applies the stream line of a cycle."""
+    return (clk_time(cycle - 1) if cycle else 0.0) + DRIVE_DELAY
+
+
+def apb_release_cycle(start, length):
+    """First clk cycle after apb_rst_n rises, for an APB reset that starts on an idle bus."""
+    begin = apb_edge_after(clk_time(start))
+    return clk_cycle_after(apb_time(begin + length) + DRIVE_DELAY)
+
+
 def status_word(fields):
     return sum(bit for bit, value in fields.items() if value)
 
@@ -104,11 +120,17 @@ class Field:
     def current(self):
         return self.changes[-1][2] if self.changes else self.initial
 
-    def at(self, low, high, index):
+    def at(self, low, high, index, ignore=(), settled=()):
+        """Value and certainty, leaving out the changes of the operations in
+        ignore and taking those in settled as complete at once."""
         value, certain = self.initial, True
         for change_low, change_high, change_value, change_index in self.changes:
             if change_index is not None and change_index >= index:
                 continue
+            if change_index in ignore:
+                continue
+            if change_index in settled:
+                change_low = change_high = -1
             if change_high < low:
                 value = change_value
             elif change_low <= high:
@@ -117,14 +139,19 @@ class Field:
 
 
 class Op:
-    def __init__(self, start, kind, address=0, data=0, loose=False, emit=True):
+    def __init__(self, start, kind, address=0, data=0, loose=False, exact=False, emit=True):
         self.start = start
         self.kind = kind
         self.address = address
         self.data = data
         self.loose = loose
+        self.exact = exact
         self.emit = emit
         self.begin = self.end = None
+        self.setup = self.release = None
+        self.edges = None
+        self.waits = None
+        self.after_reset = None
         self.error = False
         self.value = 0
         self.mask = 0
@@ -135,8 +162,11 @@ class Op:
             flags = 0
         elif self.mask:
             flags |= CHECK_DATA
+        if self.waits is not None:
+            flags |= CHECK_WAITS
         word = (self.start << 136) | (self.kind << 132) | (flags << 128)
         word |= (self.address << 120) | (self.data << 88) | (self.value << 56) | (self.mask << 24)
+        word |= self.waits or 0
         return f"{word:040X}"
 
 
@@ -199,8 +229,10 @@ class Run:
         self.name = name
         self.rng = random.Random(seed)
         self.lines = []
+        self.test = []
         self.ops = []
         self.junk = False
+        self.test_mode = 0
         self.busy_window = (0, 0)
         self.idle_window = (0, 0)
         self.alternatives = defaultdict(list)
@@ -212,14 +244,19 @@ class Run:
         return len(self.lines)
 
     # stream
+    def add(self, line):
+        self.lines.append(line)
+        scan_in = self.rng.getrandbits(9) if self.test_mode else 0
+        self.test.append((self.test_mode, 0, scan_in))
+
     def idle(self, count):
         for _ in range(count):
-            self.lines.append((1, 0, 0, self.rng.getrandbits(32) if self.junk else 0))
+            self.add((1, 0, 0, self.rng.getrandbits(32) if self.junk else 0))
 
     def send(self, samples, tlast=True):
         first = self.now
         for n, (i, q) in enumerate(samples):
-            self.lines.append((1, int(tlast and n == len(samples) - 1), 1, model.pack(i, q)))
+            self.add((1, int(tlast and n == len(samples) - 1), 1, model.pack(i, q)))
         return first
 
     def core_reset(self, at, length):
@@ -228,14 +265,17 @@ class Run:
             self.lines[cycle] = (0,) + self.lines[cycle][1:]
 
     # register transfers
-    def write(self, address, data, at=None):
-        self.ops.append(Op(self.now if at is None else at, WRITE, address, data))
+    def write(self, address, data, at=None, exact=False):
+        self.ops.append(Op(self.now if at is None else at, WRITE, address, data, exact=exact))
 
-    def read(self, address, at=None, loose=False):
-        self.ops.append(Op(self.now if at is None else at, READ, address, loose=loose))
+    def read(self, address, at=None, loose=False, exact=False):
+        self.ops.append(Op(self.now if at is None else at, READ, address, loose=loose, exact=exact))
 
-    def apb_reset(self, at=None, length=4):
-        self.ops.append(Op(self.now if at is None else at, APB_RESET, data=length))
+    def apb_reset(self, at=None, length=4, release=None):
+        """An APB reset, optionally with the first clk cycle after it that the case relies on."""
+        op = Op(self.now if at is None else at, APB_RESET, data=length)
+        op.intended = release
+        self.ops.append(op)
 
     # intents the generator checks against the model
     def expect(self, start, kind):
@@ -267,30 +307,93 @@ class Simulation:
         self.fields = {bit: Field(0) for bit in (BASELINE_VALID, CAPTURE_BUSY, CORE_RESET,
                                                  LENGTH_ERROR, GAP_ERROR)}
         self.count = Field(0)
+        # the core's capture acknowledge, high for a short while after a capture
+        self.acknowledge = Field(0)
 
         bench_reset = Op(0, APB_RESET, data=BENCH_APB_RESET, emit=False)
         self.ops = [bench_reset] + sorted(run.ops, key=lambda op: op.start)
         for index, op in enumerate(self.ops):
             op.index = index
         self.schedule()
+        self.pin_resets = self.find_pin_resets()
 
     def schedule(self):
         free_early = free_late = 0
-        after_reset = False
+        previous = reset = None
         for op in self.ops:
             first = apb_edge_after(clk_time(op.start))
             early = max(first, free_early)
             late = max(first, free_late)
+            after_reset = previous is not None and previous.kind == APB_RESET
+            # an operation that waits for the APB reset to end begins at its release
+            at_release = after_reset and first <= free_early
             if op.kind == APB_RESET:
                 last = late + op.data + 1
                 free_early = early + op.data
+                # edges after which apb_rst_n rises, earliest and latest
+                op.edges = (early + op.data, late + op.data)
+                if early == late:
+                    op.release = clk_cycle_after(apb_time(early + op.data) + DRIVE_DELAY)
+                reset = op
             else:
                 last = late + TRANSFER_EDGES + (READY_EDGES if after_reset else 0)
                 free_early = early + 2
+                # The setup edge is known only when the bus is free for certain.
+                if early == late and not after_reset:
+                    op.setup = early + 1
+                if at_release:
+                    op.after_reset = previous
+                op.waits = self.wait_states(op, early, reset, after_reset)
             free_late = last + 1
-            after_reset = op.kind == APB_RESET
+            previous = op
             op.begin = max(op.start, clk_cycle_before(apb_time(early)))
             op.end = clk_cycle_after(apb_time(last))
+
+    def wait_states(self, op, early, reset, after_reset):
+        """Access edges with pready low, where the bench can know them.
+
+        Well after a reset there are none. A transfer right behind an emitted
+        reset whose timing is exact starts at a known edge, because the
+        master frees the bus at the release edge."""
+        ready_early = reset.edges[0] + READY_AFTER_RESET
+        ready_late = reset.edges[1] + READY_AFTER_RESET
+        if early + 1 >= ready_late:
+            return 0
+        if after_reset and reset.emit and reset.edges[0] == reset.edges[1]:
+            return max(0, ready_early - (early + 1))
+        return None
+
+    def find_pin_resets(self):
+        """(first low line, first high line or None) of every rst_n pulse."""
+        pulses, low = [], None
+        for cycle, line in enumerate(self.run.lines):
+            if not line[0] and low is None:
+                low = cycle
+            elif line[0] and low is not None:
+                pulses.append((low, cycle))
+                low = None
+        if low is not None:
+            pulses.append((low, None))
+        return pulses
+
+    def core_reset_at(self, edge):
+        """CORE_RESET as a setup at this apb_clk edge sees it, and whether that is certain.
+
+        The indicator changes at the second or third apb_clk edge after rst_n
+        falls, and after the core's release at the second clk edge after
+        rst_n rises. A setup samples the value from before its edge."""
+        for low, high in self.pin_resets:
+            fall = apb_edge_after(line_time(low))
+            if edge <= fall + 1:
+                return 0, True
+            if high is None:
+                return 1, edge >= fall + 3
+            release = apb_edge_after(clk_time(high + 1))
+            if edge <= release + 1:
+                return 1, edge >= fall + 3
+            if edge <= release + 2:
+                return 0, False
+        return 0, True
 
     def simulate(self):
         run, engine = self.run, self.engine
@@ -307,7 +410,7 @@ class Simulation:
 
             line = run.lines[cycle] if cycle < len(run.lines) else (run.lines[-1][0], 0, 0, 0)
             rst_n, tlast, tvalid, data = line
-            engine.clock(rst_n, tvalid, tlast, data)
+            engine.clock(rst_n, tvalid, tlast, data, self.test_mode(cycle))
 
             for event in engine.events[seen:]:
                 self.observe(*event)
@@ -317,6 +420,9 @@ class Simulation:
             raise CaseError(f"{run.name}: APB operations run past the end of the stream")
         engine.finish()
         self.verify()
+
+    def test_mode(self, cycle):
+        return self.run.test[min(cycle, len(self.run.test) - 1)][0]
 
     def fork(self, threshold, scale):
         engine = self.engine
@@ -341,7 +447,14 @@ class Simulation:
 
         if op.address == CTRL and op.data & 1:
             self.decisions.append(op)
-            busy = self.fields[CAPTURE_BUSY].current or self.fields[CORE_RESET].current
+            if op.exact and op.setup is None:
+                raise CaseError(f"{self.run.name}: exact transfer at {op.start} has no known setup edge")
+            if op.after_reset:
+                busy = self.core_state(op, CAPTURE_BUSY)[0] or self.core_state(op, CORE_RESET)[0]
+            elif op.exact:
+                busy = self.fields[CAPTURE_BUSY].current or self.core_reset_at(op.setup)[0]
+            else:
+                busy = self.fields[CAPTURE_BUSY].current or self.fields[CORE_RESET].current
             op.error = bool(busy)
             if not op.error:
                 self.requested = True
@@ -360,6 +473,13 @@ class Simulation:
                 if op.data & bit:
                     self.fields[bit].set_now(0, op.index)
                     self.clears.append((op, bit))
+
+    def core_state(self, op, bit):
+        """A status bit as the core reports it to a transfer held by pready
+        after an APB reset, and whether that is certain."""
+        if bit == CAPTURE_BUSY:
+            return self.acknowledge.at(op.begin, op.end, op.index)
+        return self.fields[bit].at(op.begin, op.end, op.index, ignore={op.after_reset.index})
 
     def apb_reset(self, op):
         self.threshold = model.THRESHOLD_RESET
@@ -402,6 +522,7 @@ class Simulation:
             self.capture_done.append(cycle)
             fields[BASELINE_VALID].set(cycle, settle, 1)
             fields[CAPTURE_BUSY].set(cycle, cycle + BUSY_MARGIN, 0)
+            self.acknowledge.set(cycle, cycle + BUSY_MARGIN, 0)
         elif kind == "gap_error":
             fields[GAP_ERROR].set(cycle, settle, 1)
         elif kind == "length_error":
@@ -421,9 +542,29 @@ class Simulation:
                     if low <= sweep.start <= high:
                         raise CaseError(f"{name}: sweep at {sweep.start} starts within a {cause} at {low}")
 
+        for op in self.ops:
+            # the pin bypasses the reset synchroniser in test mode, so pready would rise sooner
+            if op.kind == APB_RESET and op.emit and self.test_mode(op.start):
+                raise CaseError(f"{name}: APB reset at {op.start} in test mode")
+            if getattr(op, "intended", None) is not None and op.release != op.intended:
+                raise CaseError(f"{name}: APB reset at {op.start} ends before cycle {op.release}, "
+                                f"not {op.intended}")
+            if op.exact:
+                if op.setup is None:
+                    raise CaseError(f"{name}: exact transfer at {op.start} has no known setup edge")
+                for other in self.ops[1:]:
+                    if other.kind == APB_RESET and op.start - 200 <= other.start <= op.start:
+                        raise CaseError(f"{name}: exact transfer at {op.start} follows an APB reset")
+
         for op in self.decisions:
             for bit in (CAPTURE_BUSY, CORE_RESET):
-                if not self.fields[bit].at(op.begin, op.end, op.index)[1]:
+                if op.after_reset:
+                    certain = self.core_state(op, bit)[1]
+                elif bit == CORE_RESET and op.exact:
+                    certain = self.core_reset_at(op.setup)[1]
+                else:
+                    certain = self.fields[bit].at(op.begin, op.end, op.index)[1]
+                if not certain:
                     raise CaseError(f"{name}: CTRL write at {op.start} meets a change of status bit {bit}")
 
         for op, bit in self.clears:
@@ -452,12 +593,20 @@ class Simulation:
         elif op.address == STATUS:
             values = {}
             for bit, field in self.fields.items():
-                values[bit], certain = field.at(op.begin, op.end, op.index)
+                if op.after_reset and bit in (LENGTH_ERROR, GAP_ERROR):
+                    values[bit], certain = field.at(op.begin, op.end, op.index, settled={op.after_reset.index})
+                elif op.after_reset:
+                    values[bit], certain = self.core_state(op, bit)
+                elif op.exact and bit == CORE_RESET:
+                    values[bit], certain = self.core_reset_at(op.setup)
+                else:
+                    values[bit], certain = field.at(op.begin, op.end, op.index)
                 if not certain:
                     op.mask &= ~bit
             op.value = status_word(values) & op.mask
         elif op.address == SWEEP_COUNT:
-            op.value, certain = self.count.at(op.begin, op.end, op.index)
+            ignore = {op.after_reset.index} if op.after_reset else set()
+            op.value, certain = self.count.at(op.begin, op.end, op.index, ignore=ignore)
             if not certain:
                 op.value, op.mask = 0, 0xFFFF0000
         if op.mask != 0xFFFFFFFF and not op.loose:
@@ -471,7 +620,12 @@ class Simulation:
         raise CaseError(f"{self.run.name}: no sweep starts at {start}")
 
     def check_intents(self):
+        outputs = {beat.input_cycle for beat in self.engine.outputs}
         for start, kind in self.run.intents:
+            if kind == "dropped":
+                if start in outputs or any(sweep.start == start for sweep in self.engine.sweeps):
+                    raise CaseError(f"{self.run.name}: sweep at {start} is not dropped")
+                continue
             sweep = self.sweep_at(start)
             strains = [model.split_output(word)[0] for word in sweep.words]
             qualities = [model.split_output(word)[1] for word in sweep.words]
@@ -496,7 +650,7 @@ class Simulation:
             end = start + model.SWEEP_BINS + model.LATENCY + 8
             for cycle in range(start, min(end, len(self.run.lines))):
                 rst_n, tlast, tvalid, data = self.run.lines[cycle]
-                other.clock(rst_n, tvalid, tlast, data)
+                other.clock(rst_n, tvalid, tlast, data, self.test_mode(cycle))
             other.finish()
             sweep = other.sweeps[0]
             if all(outputs.get(cycle) == word for (cycle, _, _), word in zip(sweep.beats, sweep.words)):
@@ -507,7 +661,8 @@ class Simulation:
 # stimulus pieces
 def start(run):
     """Both resets, then one TLAST beat that ends the dropping."""
-    run.lines.extend([(0, 0, 0, 0)] * 8)
+    for _ in range(8):
+        run.add((0, 0, 0, 0))
     run.idle(8)
     run.send([(0, 0)])
     run.idle(40)
@@ -1085,6 +1240,331 @@ def precision(run):
     run.idle(50)
 
 
+# reset edges and test mode
+def apb_reset_ending_at(run, target, length=4):
+    """Start cycle of an APB reset on an idle bus whose first clk cycle after release is target."""
+    for at in range(target - 1, target - 16, -1):
+        if apb_release_cycle(at, length) == target:
+            return at
+    return None
+
+
+def sweep_ending_at_apb_release(run, samples):
+    """Idles until a sweep sent now ends on the first cycle after an APB reset, then sends it."""
+    while True:
+        at = apb_reset_ending_at(run, run.now + len(samples) - 1)
+        if at is not None:
+            first = run.send(samples)
+            run.apb_reset(at=at, release=first + len(samples) - 1)
+            return first, at
+        run.idle(1)
+
+
+def first_cycle(run):
+    fibre = Fibre(run.rng, weak=(150,), dim={k: 350 for k in range(400, 430)})
+    start(run)
+    run.write(THRESHOLD, 120)
+    run.write(SCALE, 240)
+    run.idle(300)
+
+    def trace(n):
+        return fibre.trace(integrate(bump(415, 90, 0.0004 * n)))
+
+    capture(run, trace(0))
+    run.idle(200)
+    run.expect(measured(run, trace(1)), "measured")
+
+    # Core reset in mid-sweep. A beat comes in the first cycle after rst_n
+    # rises and STATUS is read in that cycle, while CORE_RESET still reads 1.
+    first = run.send(trace(2))
+    run.core_reset(first + 300, 60)
+    run.read(STATUS, at=first + 359, exact=True)
+    run.idle(300)
+    run.expect(measured(run, trace(3)), "unmeasured")
+
+    # A TLAST beat in the first cycle after rst_n rises does not end the
+    # dropping, and a capture request in that cycle answers PSLVERR.
+    run.idle(60)
+    run.core_reset(run.now - 60, 60)
+    run.write(CTRL, 1, at=run.now - 1, exact=True)
+    run.send([(0, 0)])
+    run.idle(100)
+    run.expect(measured(run, trace(4)), "dropped")
+    run.expect(measured(run, trace(5)), "unmeasured")
+
+    # A TLAST on the second edge after the rise, behind a beat on the first,
+    # and a THRESHOLD write in the first cycle, which the core then uses.
+    run.idle(60)
+    run.core_reset(run.now - 60, 60)
+    run.write(THRESHOLD, 145, at=run.now - 1, exact=True)
+    run.send([(5, 5), (0, 0)])
+    run.idle(300)
+    run.expect(measured(run, trace(6)), "dropped")
+    run.read(THRESHOLD, at=run.now - 100)
+    run.read(STATUS, at=run.now - 90)
+    capture(run, trace(6))
+    run.idle(200)
+    first = measured(run, trace(7))
+    run.expect(first, "measured")
+    run.differs_from(first, 120, 240)
+
+    # APB reset in mid-sweep with a beat in the first cycle after
+    # apb_rst_n rises, and STATUS read in that cycle
+    first = run.send(trace(8))
+    at = first + 400
+    run.apb_reset(at=at, release=apb_release_cycle(at, 4))
+    run.read(STATUS, at=at)
+    run.idle(300)
+    run.read(SCALE, at=run.now - 100)
+
+    # a capture sweep whose TLAST comes in the first cycle after apb_rst_n
+    # rises, and a SCALE write in that cycle
+    run.write(CTRL, 1)
+    run.idle(120)
+    first, at = sweep_ending_at_apb_release(run, trace(9))
+    run.expect(first, "capture")
+    run.write(SCALE, 0x200, at=at)
+    run.idle(300)
+    run.read(STATUS, at=run.now - 100)
+    first = measured(run, trace(10))
+    run.expect(first, "measured")
+    run.differs_from(first, model.THRESHOLD_RESET, model.SCALE_RESET)
+
+    # A measured sweep whose TLAST comes in the first cycle after apb_rst_n
+    # rises, and a capture request in that cycle. The request waits for
+    # pready, finds CAPTURE_BUSY and CORE_RESET at 0 and is taken.
+    first, at = sweep_ending_at_apb_release(run, trace(11))
+    run.expect(first, "measured")
+    run.write(CTRL, 1, at=at)
+    run.idle(300)
+    run.read(STATUS, at=run.now - 100)
+    samples = trace(12)
+    run.expect(measured(run, samples), "capture")
+    run.expect(measured(run, samples), "zero strain")
+    run.read(SWEEP_COUNT, at=run.now - 100)
+
+    # APB resets inside a long core reset. The transfer that waits behind
+    # each one sees CORE_RESET at 1, so the capture request is refused.
+    run.idle(700)
+    low = run.now - 650
+    run.core_reset(low, 600)
+    run.apb_reset(at=low + 100)
+    run.write(CTRL, 1, at=low + 100)
+    run.apb_reset(at=low + 300)
+    run.read(STATUS, at=low + 300)
+    run.read(STATUS, at=low + 500)
+
+    # a read that starts while pready is still low after an APB reset
+    release = apb_release_cycle(low + 520, 4)
+    run.apb_reset(at=low + 520, release=release)
+    run.read(THRESHOLD, at=release + 4)
+    run.send([(0, 0)])
+    run.idle(100)
+    run.expect(measured(run, trace(13)), "unmeasured")
+    run.read(STATUS, at=run.now - 100)
+
+
+def reset_capture(run):
+    fibre = Fibre(run.rng, weak=(640,), dim={k: 300 for k in range(200, 230)})
+    start(run)
+    run.write(THRESHOLD, 110)
+    run.write(SCALE, 300)
+    run.idle(300)
+
+    def trace(n):
+        return fibre.trace(integrate(bump(215, 80, 0.0004 * n)))
+
+    capture(run, trace(0))
+    run.idle(200)
+    run.expect(measured(run, trace(1)), "measured")
+
+    # Capture requested in mid-sweep, after rst_n falls for the minimum four
+    # cycles and before CORE_RESET reads 1. The rest of the sweep is dropped
+    # and the next complete sweep captures.
+    first = run.send(trace(2))
+    run.core_reset(first + 400, 4)
+    run.write(CTRL, 1, at=first + 399, exact=True)
+    run.read(STATUS, at=first + 600)
+    run.idle(200)
+    samples = trace(3)
+    run.expect(measured(run, samples), "capture")
+    run.read(STATUS, at=run.now - 60)
+    run.expect(measured(run, samples), "zero strain")
+    run.expect(measured(run, trace(4)), "measured")
+
+    # The same with the stream stopped and a longer reset. STATUS in the
+    # reset shows the request, and a second request answers PSLVERR.
+    run.idle(300)
+    low = run.now - 200
+    run.core_reset(low, 80)
+    run.write(CTRL, 1, at=low - 1, exact=True)
+    run.read(STATUS, at=low + 60, exact=True)
+    run.write(CTRL, 1, at=low + 70, exact=True)
+    run.send([(0, 0)])
+    run.idle(150)
+    samples = trace(5)
+    run.expect(measured(run, samples), "capture")
+    run.expect(measured(run, samples), "zero strain")
+    run.expect(measured(run, trace(6)), "measured")
+    run.read(STATUS, at=run.now - 100)
+
+
+def odd_errors(run):
+    run.junk = True
+    fibre = Fibre(run.rng, weak=(810,), dim={k: 300 for k in range(100, 130)})
+    start(run)
+    run.write(SCALE, 200)
+    run.idle(200)
+
+    def trace(n):
+        return fibre.trace(integrate(bump(115, 60, 0.0004 * n)))
+
+    def gap_sweep(n):
+        samples = trace(n)
+        run.send(samples[:500], tlast=False)
+        run.idle(2)
+        run.send(samples[500:])
+
+    def status(*clears):
+        run.read(STATUS, at=run.now - 350)
+        for offset, bits in enumerate(clears):
+            run.write(STATUS, bits, at=run.now - 300 + 100 * offset)
+            run.read(STATUS, at=run.now - 250 + 100 * offset)
+
+    capture(run, trace(0))
+    run.idle(200)
+    run.expect(measured(run, trace(1)), "measured")
+
+    # One length and one gap error, LENGTH_ERROR cleared, so that both core
+    # toggles are 1 while LENGTH_ERROR reads 0 and GAP_ERROR 1.
+    run.send(trace(2)[:300])
+    run.idle(100)
+    gap_sweep(3)
+    run.idle(450)
+    status(LENGTH_ERROR)
+
+    # core reset alone, for the minimum four cycles
+    run.idle(100)
+    run.core_reset(run.now - 50, 4)
+    run.idle(400)
+    run.read(STATUS, at=run.now - 200)
+
+    # The toggles are 0 again. One length error after the drop, both bits
+    # cleared, then one gap error, so both toggles are 1 once more.
+    run.send(trace(4)[:200])
+    run.idle(50)
+    run.send(trace(5)[:200])
+    run.idle(550)
+    status(LENGTH_ERROR | GAP_ERROR)
+    gap_sweep(6)
+    run.idle(400)
+    status()
+
+    # APB reset alone, then the first new error of each kind
+    run.apb_reset(at=run.now - 200)
+    run.idle(200)
+    run.read(STATUS, at=run.now - 50)
+    run.send(trace(7)[:100])
+    run.idle(400)
+    status()
+    gap_sweep(8)
+    run.idle(400)
+    status()
+
+    # a third length error since the last core reset, then a longer core
+    # reset with both bits set
+    run.send(trace(9)[:150])
+    run.idle(400)
+    status()
+    run.core_reset(run.now - 150, 100)
+    run.idle(300)
+    run.read(STATUS, at=run.now - 100)
+    run.read(SWEEP_COUNT, at=run.now - 90)
+
+
+def both_resets(run):
+    fibre = Fibre(run.rng, weak=(60, 61), dim={k: 320 for k in range(880, 910)})
+    start(run)
+    run.write(THRESHOLD, 150)
+    run.write(SCALE, 500)
+    run.idle(300)
+
+    def trace(n):
+        return fibre.trace(integrate(bump(895, 70, 0.0004 * n)))
+
+    capture(run, trace(0))
+    run.idle(200)
+    first = measured(run, trace(1))
+    run.expect(first, "measured")
+    run.differs_from(first, model.THRESHOLD_RESET, model.SCALE_RESET)
+
+    # Both resets fall together in mid-sweep, with a SCALE transfer under way
+    # and outputs in flight.
+    first = run.send(trace(2))
+    at = first + 500
+    run.write(SCALE, 600, at=at - 8)
+    run.apb_reset(at=at)
+    run.core_reset(at + 1, 7)
+    run.idle(300)
+    for address in (THRESHOLD, SCALE, STATUS, SWEEP_COUNT):
+        run.read(address, at=run.now - 100)
+    run.expect(measured(run, trace(3)), "unmeasured")
+    capture(run, trace(3))
+    run.idle(200)
+    first = measured(run, trace(4))
+    run.expect(first, "measured")
+    run.differs_from(first, 150, 500)
+    run.read(STATUS, at=run.now - 100)
+    run.read(SWEEP_COUNT, at=run.now - 90)
+
+
+def test_mode(run):
+    fibre = Fibre(run.rng, weak=(520,), dim={k: 330 for k in range(700, 730)})
+    start(run)
+
+    # Test mode with scan_en low: functional clocks, random scan inputs
+    run.test_mode = 1
+    run.idle(20)
+    run.write(THRESHOLD, 125)
+    run.write(SCALE, 260)
+    run.idle(300)
+
+    def trace(n):
+        return fibre.trace(integrate(bump(715, 90, 0.0004 * n)))
+
+    capture(run, trace(0))
+    run.idle(200)
+    first = measured(run, trace(1))
+    run.expect(first, "measured")
+    run.differs_from(first, model.THRESHOLD_RESET, model.SCALE_RESET)
+
+    # Core reset in mid-sweep. The pin releases the core at once, so a TLAST
+    # in the first cycle after rst_n rises ends the dropping and the sweep
+    # that follows is accepted.
+    run.send(trace(2)[:600], tlast=False)
+    run.idle(60)
+    low = run.now - 60
+    run.core_reset(low, 60)
+    run.read(STATUS, at=low + 45, exact=True)
+    run.send([(0, 0)])
+    run.idle(3)
+    run.expect(measured(run, trace(2)), "unmeasured")
+    run.read(SWEEP_COUNT, at=run.now - 100)
+    capture(run, trace(2))
+    run.idle(200)
+    run.expect(measured(run, trace(3)), "measured")
+
+    # back in functional mode the same reset drops the next sweep
+    run.test_mode = 0
+    run.idle(100)
+    run.core_reset(run.now - 60, 60)
+    run.send([(0, 0)])
+    run.idle(3)
+    run.expect(measured(run, trace(4)), "dropped")
+    run.expect(measured(run, trace(5)), "unmeasured")
+    run.read(STATUS, at=run.now - 100)
+
+
 # corner samples
 CORDIC_GAIN = 1.64676
 
@@ -1354,6 +1834,11 @@ RUNS = {
     "registers": (registers, 20),
     "precision": (precision, 21),
     "corners": (corners, 22),
+    "first_cycle": (first_cycle, 23),
+    "reset_capture": (reset_capture, 24),
+    "odd_errors": (odd_errors, 25),
+    "both_resets": (both_resets, 26),
+    "test_mode": (test_mode, 27),
 }
 
 
@@ -1362,8 +1847,10 @@ def write_run(run, simulation, folder):
     header = HEADER.format(run.name)
 
     stream = [header]
-    for rst_n, tlast, tvalid, data in run.lines:
-        stream.append(f"{(rst_n << 34) | (tlast << 33) | (tvalid << 32) | data:09X}")
+    for (rst_n, tlast, tvalid, data), (test_mode, scan_en, scan_in) in zip(run.lines, run.test):
+        word = (scan_in << 37) | (scan_en << 36) | (test_mode << 35)
+        word |= (rst_n << 34) | (tlast << 33) | (tvalid << 32) | data
+        stream.append(f"{word:09X}")
 
     apb = [header] + [op.line() for op in simulation.ops if op.emit]
     apb.append(f"{END << 132:040X}")

@@ -245,6 +245,31 @@ def outputs_zero_until_capture_and_after_core_reset():
 
 
 @check
+def tlast_at_release_depends_on_test_mode():
+    bins = profile(9)
+    for test_mode in (0, 1):
+        for offset in (0, 1):
+            engine = started()
+            engine.idle(6, rst_n=0, test_mode=test_mode)
+            engine.idle(offset, test_mode=test_mode)
+            engine.feed([(0, 0)], test_mode=test_mode)
+            engine.idle(3, test_mode=test_mode)
+            engine.feed(samples(bins), test_mode=test_mode)
+            accepted = len(engine.sweeps) == 1
+            assert accepted == bool(test_mode), \
+                f"TLAST on edge {offset} after the release, test_mode {test_mode}: accepted {accepted}"
+
+    engine = started()
+    engine.idle(6, rst_n=0)
+    engine.idle(2)
+    try:
+        engine.feed([(0, 0)])
+    except model.Unpredictable:
+        return
+    raise AssertionError("a TLAST on the third edge after the release was taken as certain")
+
+
+@check
 def unknown_memory_is_refused():
     engine = started()
     engine.baseline_valid = True
