@@ -89,7 +89,7 @@ BACKEND = --lines '$(SETTINGS)' flow/config.mk flow/backend.mk
 
 cts: place
 	$(STAMP) $(STAMPS)/cts \
-	  --in $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/new_cells.tcl \
+	  --in $(STAMPS)/place flow/pre_cts.tcl flow/post_cts.tcl flow/new_cells.tcl \
 	    flow/stage_built.sdc $(SDC) \
 	  $(BACKEND) \
 	  --out $(RESULTS)/4_cts.odb \

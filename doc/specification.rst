@@ -313,9 +313,10 @@ Three paths set the plan:
 * SRAM read data appears after the falling edge, so it has half a cycle. It
   goes straight into capture registers at the macro edge with no logic
   between.
-* The root clock gates sit near the clock entry and the tree behind them is
-  long, so each enable is a flop loaded one cycle ahead of its section's first
-  valid beat.
+* The root clock gates stand at their sections' centres, up to 1 mm from the
+  enable flops, so each enable is a flop loaded one cycle ahead of its
+  section's first valid beat, which leaves it a whole cycle (7.6 ns of setup
+  slack at ss in run C7).
 
 Memories
 ========
@@ -456,8 +457,8 @@ Clock gating
 ------------
 
 Gating is done at the root, in one level. Four section gates
-(``sky130_fd_sc_hd__sdlclkp`` behind the wrapper ``clock_gate``) sit at the
-clock entry:
+(``sky130_fd_sc_hd__sdlclkp`` behind the wrapper ``clock_gate``) each stand at
+the centre of their section's tree (Clock insertion budget):
 
 ===========  ==========================================================  ======
 gate         section                                                     stages
@@ -555,20 +556,59 @@ both at the height of the band. The south pins are split over the two south
 channels. The 79 APB pins use channel B, and the 22 scan, test, ``clk`` and
 ``rst_n`` pins use channel A, which is nearer the die's centre (346 um against
 386 um). Soft blockages cover both channels, so the placer leaves them to
-routing, and the APB slave and the root clock gates are placed in the band at
-the channel mouths.
+routing, and the APB slave is placed in the band at the mouth of channel B.
 
 Clock insertion budget
 ----------------------
 
-The tree starts at ``clk`` in channel A. The four section gates sit beside the
-clock entry, and a trunk of large clock buffers on met3 and met4 runs west and
-east along the middle of the band to the leaf clusters and the SRAM clock
-pins. The farthest sink is about 1.5 mm away. At ss we budget 0.6 ns for the
-gate, 1.2 to 1.8 ns for the trunk and 0.8 ns for two leaf levels, 2.6 to
-3.2 ns against the specification's 3.5 ns. A second gate level in the trunk
-would not fit, which is why gating is done at the root. Skew must stay within
-0.6 ns at every corner.
+``clk`` enters in channel A at the south edge, about 780 um from the west
+end of the core. The band is 2,186 um wide and 453 um high, and the sections
+spread over most of it. ``arith`` alone reaches from the west strip to
+1,920 um, so its farthest flops lie about 1.9 mm from the pin, counted along
+the routes. The tree is built for that reach with two kinds of stage. A
+``clkbuf_16`` takes 0.24 ns at ss plus 1.03 ns for each pF it drives. A strong
+pair, a ``clkinv_8`` into a ``clkinv_16``, takes 0.20 ns plus 0.66 ns/pF and
+so drives the long nets. Clock wire on met3 carries about 0.21 fF/um, so 1 mm
+of it costs a pair 0.14 ns and a ``clkbuf_16`` 0.22 ns. The section gate
+(``sdlclkp_4``) drives 3.1 ns/pF, so a pair stands beside it as its driver.
+
+Each section is built from its sinks upwards. Leaves take up to 16 register
+pins within 70 um, or one SRAM clock pin, and higher levels group their
+children as the table shows until the driver has at most four children
+within 1,600 um. The gate stands at the centre of its section's top level.
+The budget below is for the deepest path, the western ``arith`` flops.
+
+================  ===============================================  ==========  ===========
+segment           reach                                            cells       ss (ns)
+================  ===============================================  ==========  ===========
+entry             port (``buf_2`` in the SDC) into a pair at the   pair        0.75
+                  pin, one wire of 0.7 to 1 mm to the gate
+gate              its driver pair beside it                        gate        0.45
+driver            up to four children within 1,600 um              pair        0.50
+half              up to four branches within 1,400 um              pair        0.55
+branch            up to four regions within 600 um                 pair        0.40
+region            up to eight leaves within 220 um                 clkbuf_16   0.40
+leaf              up to 16 register pins within 70 um              clkbuf_16   0.30
+deepest sink                                                                   3.35
+================  ===============================================  ==========  ===========
+
+The latest section takes an entry pair of its own on the clock pin. Every
+other section has its own pair behind a shared entry pair, which adds about
+0.15 ns but keeps each gate's input slew near 0.2 ns, where one shared net
+gave 0.55 ns and slowed every gate by 0.1 ns. The ungated registers (section
+enables, reset synchronisers, the core side of the crossings) form groups of
+up to 700 um, each with a ``clkbuf_16`` in place of the gate.
+
+Sections, ungated groups and SRAM branches are then balanced at ss with
+placement parasitics. Inside a section, a child whose earliest leaf is more
+than 0.3 ns ahead of the section's latest takes ``clkbuf_16`` delay stages of
+about 0.22 ns each, as many as its own latest leaf leaves room for. A section
+that comes in early by more than a stage takes the same in front of its gate.
+Every sink should then lie between 3.0 and 3.45 ns at ss. That leaves
+0.05 ns of the specification's 3.5 ns for routing and about 0.45 ns of skew
+against its 0.6 ns. A second gate level would not fit, which is why gating is
+done at the root. At tt a leaf of 16 pins within 70 um gives a clock-pin slew
+under 100 ps, against sign-off's 150 ps.
 
 Power grid and drop
 -------------------

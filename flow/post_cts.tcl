@@ -1,4 +1,9 @@
-source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
+# clock tree inverters, dont_touch through the CTS step only
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match sky130_fd_sc_hd__clkinv_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 
 # Port budgets follow the built tree: read the SDC again, then repair
 set ::clock_tree_built 1
