@@ -115,9 +115,8 @@ What stays open
   little for detailed routing.
 * Non-default rules on the trunk were not tried.
 * The shift-mode miss on ``rst_n`` into the APB status synchroniser stays
-  (-2.84 ns at ss, global route), as R2 describes.
-* The specification's Clock gating and Floorplan sections still place the
-  section gates at the clock entry.
+  on this RTL (-2.84 ns at ss, global route). The RTL of run R3 starts that
+  crossing at a ``clk`` flop instead.
 * The runs used R2's placement of the old RTL. The script finds gates,
   sinks and SRAMs by query and ends with an error (FLW-956) if any register
   or SRAM clock pin is not on a leaf. On R2's own tree that check reported

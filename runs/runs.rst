@@ -22,6 +22,9 @@ C3     clock tree, no leaf gates     +0.360     0          +0.066   --        --
 C4     clock tree, gates at mouth    --         --         --       --        --     75,415   0.448        `C2 <c2.rst>`_
 R1     GDS, sign-off                 -5.334     --         +0.044   0         0      80,014   0.497        `R1 <r1.rst>`_
 R2     GDS, sign-off                 -3.086     --         +0.054   0         0      78,048   0.493        `R2 <r2.rst>`_
+C5     global route, own tree        +0.069     0          +0.053   0         --     78,533   0.506        `C5 <c5.rst>`_
+C6     global route, own tree        +0.119     0          +0.047   0         --     78,324   0.505        `C5 <c5.rst>`_
+C7     global route, own tree        +0.007     0          +0.060   0         --     78,406   0.505        `C5 <c5.rst>`_
 =====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
 
 Cells are Yosys's count for S1, S2, C2, C3 and C4, and the placed instances
@@ -30,7 +33,9 @@ placement before the tree, and C4 reused C3's placement. R1 and R2 give
 sign-off's figures on the routed layout with extracted parasitics and
 propagated clocks: the worst setup slack over both modes and all corners (in
 func at ss alone, -0.130 and +0.211 ns), the worst hold slack, and the placed
-cells. Overflow is global routing's, DRC sign-off's.
+cells. C5 to C7 reused R2's placement (the RTL before the changes of R3) and
+give setup at ss and hold at ff in ``func`` with propagated clocks and
+global-route parasitics. Overflow is global routing's, DRC sign-off's.
 
 Cells by unit
 =============
