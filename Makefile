@@ -71,7 +71,8 @@ floorplan: synth
 # global placement only, for CI
 place-gp: floorplan
 	$(STAMP) $(STAMPS)/place_gp \
-	  --in $(STAMPS)/floorplan flow/new_cells.tcl flow/scan_chains.tcl flow/stage_ideal.sdc \
+	  --in $(STAMPS)/floorplan flow/new_cells.tcl flow/placement_guide.tcl flow/post_global_place.tcl \
+	    flow/scan_chains.tcl flow/stage_ideal.sdc \
 	  --lines '$(SETTINGS)' flow/config.mk \
 	  --out $(RESULTS)/3_3_place_gp.odb \
 	  -- sh -c 'cp flow/stage_ideal.sdc $(RESULTS)/2_floorplan.sdc \

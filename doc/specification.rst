@@ -496,6 +496,11 @@ west to east through the band: input registers and trace memory control at
 the west end between the baseline and previous-trace macros, the multipliers
 beside them, the CORDICs in the middle, the unwrapper between the two unwrap
 macros, and the differentiator, scaler and output registers at the east edge.
+Global placement keeps the CORDICs in a guide region from 42% to 80% of the
+core's width. Without it, a small netlist change once sent both CORDICs to
+the west end and the multipliers to the middle, and global routing overflowed
+beside the west macros. The region is removed after global placement, so that
+repair and clock buffers can go anywhere.
 
 ==========  ====================  ===============  ====================  ===============
 position    north row             orientation      south row             orientation

@@ -64,8 +64,10 @@ export GPL_TIMING_DRIVEN = 1
 # slews and loads 20 % inside their limits.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-# The scan chains are stitched once the flops have their places.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
+# The CORDICs are guided to the middle of the band during global placement,
+# and the scan chains are stitched once the flops have their places.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/placement_guide.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/new_cells.tcl
 
 # global route
