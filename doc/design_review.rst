@@ -69,8 +69,8 @@ Plan review
        defaults after its reset, and the core asks for the registers after
        its own.
      - ``core_reset`` and ``apb_reset`` (each reset alone in mid-traffic after
-       0, 1 and 2 captures, with an access in the first cycle after release);
-       crossings listed in the sign-off configuration.
+       0, 1 and 2 captures), ``both_resets`` and ``first_cycle``; crossings
+       listed in the sign-off configuration.
    * - R7
      - An early TLAST on an even bin followed at once by bin 0 reads one bank
        on two cycles in a row, and a second such restart overflows the
@@ -172,7 +172,8 @@ Second reading
      - The capture request is a four-phase level. Only a request seen high
        with the acknowledge low starts a capture, so a reset can only withdraw
        it.
-     - ``apb_reset`` (after 0, 1 and 2 captures the baseline survives).
+     - ``apb_reset`` (after 0, 1 and 2 captures the baseline survives) and
+       ``first_cycle`` (an APB reset at the end of a capture sweep).
    * - S4
      - A capture sweep that ends with a protocol error leaves a baseline from
        two captures and nothing says whether it is valid.
@@ -197,3 +198,108 @@ Second reading
        falls. A write meanwhile completes and marks the registers pending,
        and the latest values follow in a new transfer.
      - ``registers`` (back-to-back THRESHOLD and SCALE writes).
+
+Third reading
+=============
+
+After the first routed runs the clock tree plan and the core-in-reset
+crossing were changed, and the changed parts were read again against the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - With the gates moved to their sections' centroids, an SRAM clock pin
+       behind a gate that closes before the memory's last write loses the
+       reads and writes at the end of every sweep, and one behind a later
+       gate loses the first reads after a gap.
+     - high
+     - Each SRAM clock pin stays behind the gate of its controller, which is
+       open from one cycle before the memory's first access to its last
+       write.
+     - Two assertions in ``shimoni`` (every trace and unwrap memory access
+       on an edge that its gate passes) in every testbench run, and
+       ``gaps``. An unwrap enable closing two cycles early is not seen.
+   * - R16
+     - A reset of one side after an odd number of error events clears the
+       error toggle to 0 while the other side holds 1, and a spurious error
+       is reported. This is the class of S3.
+     - high
+     - The specification states what each reset alone does to the sticky
+       error bits. No error is reported that did not happen.
+     - ``odd_errors`` (each reset alone after an odd number of gap and
+       length events).
+   * - R17
+     - The core-in-reset bit reaches the APB side two APB edges late, so a
+       core reset shorter than an APB period may never be seen. A capture
+       written in that window is accepted while the core is in reset, and a
+       capture in the first APB cycle after ``apb_rst_n`` meets the
+       synchroniser's reset value.
+     - medium
+     - The minimum low time of each reset pin, with its clock running, is
+       given in the specification and the interface notes, with the outcome
+       of a capture in either window.
+     - ``reset_capture`` (a capture in the window before CORE_RESET reads 1,
+       and ``rst_n`` low for the minimum four cycles) and ``first_cycle``
+       (transfers in the first APB cycle after each reset).
+   * - R18
+     - A reset synchroniser or the core side of a crossing behind a gate
+       never sees a clock after reset, and the core stays in reset.
+     - medium
+     - Every enable flop, both reset synchronisers and the core side of every
+       crossing stay on the ungated trunk.
+     - The clock report's gated share (run R3); ``core_reset``,
+       ``apb_reset``, ``first_cycle``, ``both_resets`` and ``test_mode``,
+       where every reset is followed by checked sweeps.
+   * - R19
+     - The plan placed the gates at the clock entry, and "the channel nearer
+       the centre" did not say which south channel the clock enters.
+     - low
+     - The clock enters in channel A with the scan pins.
+     - The floorplan check's pin channel item (run R3).
+
+Faults found in the runs
+========================
+
+Faults that the plan's readings did not show, found by a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The core-in-reset level crossed to the APB side straight from the
+       ``rst_n`` pin. In shift mode the path started at the pin's budget,
+       which counts from the mean clock arrival, and missed the 12.2 ns
+       crossing bound by 3.09 ns at ss (R2).
+     - medium
+     - The crossing starts at the core reset synchroniser's output flop,
+       ahead of the test-mode bypass.
+     - Sign-off slack and crossings (run R3); ``reset_capture``.
+   * - F2
+     - A STATUS read in the first APB cycle after ``apb_rst_n`` rose returned
+       the synchronisers' reset values (BASELINE_VALID 0 while the core held
+       a valid baseline).
+     - medium
+     - ``apb_pready`` stays low until the synchronisers have filled, up to
+       the seventh ``apb_clk`` edge after the release.
+     - ``first_cycle`` (the core's state and six wait states).
+   * - F3
+     - Output port buffers moved to their pins left the APB read-data
+       registers driving the whole route (1.58 ns and 121.5 fF at ss, R2).
+     - low
+     - Only input buffers are moved to their pins.
+     - Sign-off electrical (run R3).
+
