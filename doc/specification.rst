@@ -560,8 +560,8 @@ Channels and pins
 both at the height of the band. The south pins are split over the two south
 channels. The 79 APB pins use channel B, and the 22 scan, test, ``clk`` and
 ``rst_n`` pins use channel A, which is nearer the die's centre (346 um against
-386 um). Soft blockages cover both channels, so the placer leaves them to
-routing, and the APB slave is placed in the band at the mouth of channel B.
+386 um). Soft blockages cover both channels and the west strip beside the
+west macros, so the placer leaves them to routing, and the APB slave is placed in the band at the mouth of channel B.
 
 Clock insertion budget
 ----------------------

@@ -302,6 +302,12 @@ def plan(db, block, target):
         blockages.append((lo, y0, hi, y0 + macro_h))
         blockages.append((lo, y1 - macro_h, hi, y1))
 
+    # The west strip carries the routes to the west macros' left-edge pins.
+    # With logic placed in it, flops 300 um south of the band sent their nets
+    # over the macro, and global routing overflowed (first build of R3).
+    blockages.append((x0, y0, starts[0], y0 + macro_h))
+    blockages.append((x0, y1 - macro_h, starts[0], y1))
+
     band_lo, band_hi = y0 + macro_h + HALO, y1 - macro_h - HALO
     inset = 2.0
     regions = {
@@ -359,7 +365,7 @@ def write_outputs(result, out, source):
             handle.write(f"place_macro -macro_name {{{place['inst']}}} -location {{{place['x']:.3f} {place['y']:.3f}}}"
                          f" -orientation {place['orient']} -exact\n")
             handle.write(f"[$block findInst {{{place['inst']}}}] setPlacementStatus FIRM\n")
-        handle.write("\n# soft blockages over the channels between macros\n")
+        handle.write("\n# soft blockages over the channels between macros and the west strip\n")
         dbu = 1000
         for box in result["blockages"]:
             coords = " ".join(str(int(round(v * dbu))) for v in box)
