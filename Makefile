@@ -173,8 +173,10 @@ layout-picture: final
 	IMAGE_WIDTH=1200 $(OPENROAD) -no_splash -exit flow/save_image.tcl
 	convert build/shimoni_layout.png -resize 800x -colors 32 doc/images/layout.png
 
-# Sign-off of the build that signoff/shimoni.toml names under [files], from
-# a clean checkout to GDS, then the project's own checks on the same layout.
+# Sign-off of both revisions from a clean checkout: the base that
+# signoff/shimoni.toml names under [files], built to GDS, then the ECO
+# revision on its routed database (eco/eco.mk), each with the project's own
+# checks and hand-off views.
 # The simulation checks run beside the sign-off command, and the clock report
 # after it, because it reads sign-off's parasitics. Every check runs even when
 # one before it fails.
@@ -194,10 +196,14 @@ signoff:
 	  --out $(SIGNOFF_OUT) --record \
 	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 40 $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_OUT).eco.log 2>&1 & \
+	eco=$$!; \
 	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-clock-report || status=1; \
 	$(MAKE) --no-print-directory -j 2 NUM_CORES=1 views || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT).checks.log; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_OUT).eco.log; \
 	exit $$status
 
 # the project's checks of the routed database, one after the other
@@ -220,6 +226,7 @@ signoff-checks:
 
 include flow/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(WORK)

@@ -669,3 +669,105 @@ total                                      75,560
 
 The conjugate multipliers and the CORDICs hold three quarters of the cells.
 Area recovery there is later work and does not change the RTL now.
+
+Production revision
+===================
+
+The base revision ships as engineering samples. The production revision is
+the same design under revised sign-off rules: 60 ps of hold uncertainty on
+every clock in both modes, and a maximum transition of 1.0 ns (see Clocks,
+resets and modes). It is made as an ECO on the base's routed database, so the
+RTL, the netlist's function, the floorplan, the macros and the clock tree stay
+as they are, and ``make`` still builds the base. ``make eco`` runs it on the
+base that ``make signoff`` built, with sign-off's extracted SPEF of that
+layout, and writes the revision's database, DEF, netlist and GDS under
+``build/pnr/eco``. Its sign-off configuration reads its own SDC files, which
+source the base's and set the revised limits, and holds the layout to the
+base's under ``[frozen]`` (logic, ports, clock tree, pins, pin order and
+outline).
+
+What the ECO may change
+-----------------------
+
+The ECO adds or resizes at most 3% of the base's counted instances, the
+placed standard cells without fill, taps and decaps. Antenna diodes count,
+macros do not. On the R2 layout that is 78,048 cells, so 2,341 changes. It
+adds buffers, delay cells and antenna diodes and resizes gates and buffers.
+It never removes a cell, and never resizes a flop or a clock gate, so every
+clock sink keeps its cell.
+
+No unchanged cell moves. A resized cell stays in place when its larger
+footprint fits, and otherwise takes the nearest free place within a few
+sites, which we take as 5 sites (2.3 um) along its row, or one row (2.72 um)
+up or down within the same 5 sites. The limit keeps each pin of a resized
+cell within about 2.5 um of where the base's routing reached it, so only the
+cell's own nets are routed again and they keep their length. The base is
+placed at 48% utilisation, so most cells have room that close: on R2, 153 of
+733 resized cells found none and got their own cell back, and the repair
+buffered their nets instead. New cells go wherever the placer finds room.
+
+Method
+------
+
+The ECO is one OpenROAD session on the routed database:
+
+1. Read the three corners' Liberty, the base database, the functional SDC
+   with ``scan_en`` and ``test_mode`` left free (as in the flow, so that shift
+   paths are repaired too) and sign-off's SPEF of each corner.
+2. Hold the clock tree: its nets are dont_touch and flops and clock gates are
+   dont_use, and every clock-tree cell is compared after each repair.
+3. Remove the fill, start incremental global routing and estimate every net
+   from the base's global routes.
+4. Repair transition and load (20% margin), setup (0.1 ns margin) and hold
+   (50 ps margin), and put a delay cell at any hold endpoint that the repair
+   leaves.
+5. Place the new cells with every other cell locked, then the resized cells
+   as above. A second round repairs and places again, since new cells may
+   land far from where the repair put them.
+6. Destroy the wiring of every net on a new, resized or moved cell, end the
+   incremental global routing, route, and repair antennas with everything
+   but the new diodes locked, routing again after each repair (at most three
+   times).
+7. Place the fill, connect the supplies and write the database. The GDS is
+   merged by the flow's own step.
+
+Two project checks hold what sign-off can't: ``scripts/check_eco_sdc.py``
+reads each mode's SDC as sign-off does and requires 60 ps of hold uncertainty
+on every clock and at most 1.0 ns of transition, since a later configuration
+entry can't tighten a locked limit, and ``scripts/check_eco_changes.py``
+compares the two databases for the share of changed cells, the macros and
+clock-tree cells, and the largest move.
+
+Results on R2
+-------------
+
+Runs E0 and E1 develop the ECO on R2's routed layout, ahead of the closed
+base. Timing through the SRAMs rests on their typical-only Liberty, so those
+figures are estimates.
+
+Before the ECO (run E0), 184 nets are over 1.0 ns at ss in either mode
+(1,234 pins, worst 1.58 ns): three ``scan_en`` branches, one CORDIC
+``valid`` enable branch and 180 other nets, most of them short nets on small
+drivers. No hold endpoint fails with 60 ps at ff or tt, since the base flow
+repairs hold with a 50 ps margin, and the worst hold slack falls to
++0.039 ns.
+
+=======================================  ===============  ===============
+figure                                   before (E0)      after (E1)
+=======================================  ===============  ===============
+setup slack, func, ss                    +0.211 ns        +0.324 ns
+hold slack, worst (ff, both modes)       +0.039 ns        +0.035 ns
+pins over 1.0 ns at ss                   1,234            0
+worst transition at ss                   1.58 ns          0.93 ns
+cells added, resized                     --               447, 580 (1.32%)
+largest move of a resized cell           --               5 sites, 1 row
+hold buffers, share of cell area         0.12%            0.13%
+DRC, LVS                                 clean            clean
+antenna violations                       0                1
+=======================================  ===============  ===============
+
+The added cells include 50 antenna diodes. In E1 one scan-enable branch
+stayed over its antenna ratio after three repair rounds, and the ECO now
+allows five. The shift-mode setup miss and the clock-pin slews at tt are the
+base's open items. ``make eco`` took 54.5 minutes on 4 threads, most of it
+in routing.

@@ -25,6 +25,7 @@ R2     GDS, sign-off                 -3.086     --         +0.054   0         0 
 C5     global route, own tree        +0.069     0          +0.053   0         --     78,533   0.506        `C5 <c5.rst>`_
 C6     global route, own tree        +0.119     0          +0.047   0         --     78,324   0.505        `C5 <c5.rst>`_
 C7     global route, own tree        +0.007     0          +0.060   0         --     78,406   0.505        `C5 <c5.rst>`_
+E1     ECO on R2, GDS, sign-off      -2.912     --         +0.035   0         0      78,495   --           `E1 <e1.rst>`_
 =====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
 
 Cells are Yosys's count for S1, S2, C2, C3 and C4, and the placed instances
@@ -35,7 +36,9 @@ propagated clocks: the worst setup slack over both modes and all corners (in
 func at ss alone, -0.130 and +0.211 ns), the worst hold slack, and the placed
 cells. C5 to C7 reused R2's placement (the RTL before the changes of R3) and
 give setup at ss and hold at ff in ``func`` with propagated clocks and
-global-route parasitics. Overflow is global routing's, DRC sign-off's.
+global-route parasitics. E1 is the production ECO tried on R2's routed
+layout, judged by sign-off with the ECO's own constraints (its shift-mode
+miss is R2's ``rst_n`` path). Overflow is global routing's, DRC sign-off's.
 
 Cells by unit
 =============
