@@ -382,3 +382,11 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# A tree cell takes a suffix where a net has its name, because a Verilog
+# netlist can't hold a cell and a wire of one name.
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+  }
+}
