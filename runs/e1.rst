@@ -86,7 +86,7 @@ hold buffers, share of cell area         56, 0.12%   --          62, 0.13%
 antenna violations                       0           0           1
 DRC and router violations                0           0           0
 ``make eco`` (min, 4 threads)            --          37.6        54.5
-``signoff run`` (min)                    --          18.2 (-j 3) 14.6 (-j 4)
+``signoff run`` (min, -j 3 and -j 4)     --          18.2        14.6
 =======================================  ==========  ==========  ==========
 
 The project check counts the antenna diodes as added cells (447 in E1) and
