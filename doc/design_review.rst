@@ -102,7 +102,8 @@ Plan review
      - medium
      - One gate level at the root, clock entry in the channel nearer the
        centre, a trunk of large buffers on met3 and met4.
-     - The project's skew and insertion script after the clock tree.
+     - The project's skew and insertion script after the clock tree (C5 to
+       C7 and R3 at global route; R3's sign-off figure is open).
    * - R11
      - In shift mode the draft limits gave ``apb_clk`` 0.37 ns of setup
        uncertainty, under the requirement's 0.6 ns.
@@ -117,7 +118,8 @@ Plan review
      - medium
      - The ECO's 60 ps and 1.0 ns stand in its own SDC, and a short own check
        holds that SDC to them.
-     - The ECO SDC check (production revision).
+     - ``scripts/check_eco_sdc.py``, seen to fail on a configuration that
+       points shift mode at the base SDC (run E1).
    * - R13
      - ``cells = 74000`` would let a 111,000-cell netlist pass the size
        check.
