@@ -56,8 +56,8 @@ $(foreach corner,$(VIEW_SPEF_CORNERS),$(call handoff_spef,$(1),$(2),$(firstword 
 $(foreach corner,$(VIEW_LIB_CORNERS),$(call handoff_lib,$(1),$(2),$(corner))
 )
 
-# each mode as read, at ss, with the reference pins that sign-off's helper
-# picks there; the project's files beside them
+# each mode as read, at ss, with the reference pins that sign-off's SDC procedures
+# pick there, with the project's files beside them
 views-$(1)-sdc: views-$(1)-layout views-$(1)-spef-ss_100C_1v60
 	mkdir -p $$($(1)_OUT)/sdc/constraints
 	cp $(SDC) $$($(1)_OUT)/sdc/constraints/
