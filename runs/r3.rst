@@ -101,13 +101,59 @@ over at global route. In R2 sign-off's extracted figures came out 0.06 to
 tens of picoseconds of the limit. This is the third tree attempt, so the
 insertion delay stands open with its best figure.
 
+Sign-off of build 4
+===================
+
+Build 4 (commit 21dbaec) routed with no violation and passed DRC, LVS,
+antennas, equivalence, RTL, crossings, gate simulation, power and drop::
+
+    SIGNOFF FAIL shimoni (not signed off): 25 passed; failed: slack, clocks;
+    open: electrical
+
+    FAIL  slack  setup/func/ss_100C_1v60: -0.89084 ns,
+                 u_cordic_base/y_stage[0][59] to u_cordic_base/y_stage[0][74];
+                 26 of 11536 endpoints miss
+           pending/setup/shift/*: nothing fails under the pending row
+    FAIL  clocks pending/slew/*/tt_025C_1v80: nothing fails under the pending row
+    OPEN  electrical slew/func/ss_100C_1v60: 126 pins over; worst
+                 u_cordic_base/_16979_/A 1.901 ns
+
+The shift-mode crossing and the clock-pin slews are closed, so their pending
+rows are removed. ``scripts/clock_report.py`` with sign-off's SPEF::
+
+    ss     clk        3876   3.014   3.554   0.541  ... / u_unwrap_memory/bin[24]
+                         6   3.241   3.431          SRAM clk0 pins
+    ff     clk        3876   1.170   1.325   0.156
+    FAIL   ss clk: skew 0.541 ns (limit 0.6), insertion 3.554 ns (limit 3.5)
+
+==============================================  ===============  ===============
+figure                                          R2               R3 build 4
+==============================================  ===============  ===============
+setup slack, func, ss (ns)                      +0.211           -0.891
+setup slack, shift, ss (ns)                     -3.086           +9.105
+hold slack, worst corner (ns)                   +0.054           +0.039
+clock pins over 150 ps at tt (worst)            33 (246 ps)      0 (83 ps)
+clk insertion at ss, every sink (ns)            3.504 - 4.161    3.014 - 3.554
+clk skew at ss, every sink (ns)                 0.658            0.541
+mean clk arrival at ss (ns)                     3.615            3.193
+pins over the 1.5 ns slew limit at ss           4                126
+placed cells                                    78,048           79,223
+cell area (um2)                                 492,527          510,072
+power, busy window (mW)                         94.85            102.47
+IR drop (%)                                     0.06             0.06
+DRC and router violations                       0                0
+==============================================  ===============  ===============
+
+Power includes 41.3 mW of SRAM estimate, and timing through the SRAMs is an
+estimate, because their Liberty is typical only.
+
 What stays open
 ===============
 
-R3 has not reached a complete sign-off: build 4 was still in detailed routing
-when this record was written, so its verdict, the project's checks and the
-ECO revision on it were not run. The open items, each in
-``signoff/pending``, are the CORDIC setup miss and slews, the hold miss at ff
-on a scan input, and the insertion delay. The first two need a less dense
-CORDIC region or a scripted ECO on the routed database, and both are the next
-step.
+* The setup miss and the slews in ``u_cordic_base``, from the dense CORDIC
+  guide region. A less dense region, or a scripted ECO on the routed database,
+  is the next step.
+* The insertion delay, 0.054 ns over after three tree attempts.
+* The project's simulation checks (idle power, four-state reset, scan shift),
+  the hand-off views and the ECO revision on this layout were still running
+  when this record was written, so no figure of theirs is given here.

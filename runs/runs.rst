@@ -26,7 +26,7 @@ C5     global route, own tree        +0.069     0          +0.053   0         --
 C6     global route, own tree        +0.119     0          +0.047   0         --     78,324   0.505        `C5 <c5.rst>`_
 C7     global route, own tree        +0.007     0          +0.060   0         --     78,406   0.505        `C5 <c5.rst>`_
 E1     ECO on R2, GDS, sign-off      -2.912     --         +0.035   0         0      78,495   --           `E1 <e1.rst>`_
-R3     global route (build 4)        -0.84      --         --       0         --     --       --           `R3 <r3.rst>`_
+R3     GDS, sign-off (build 4)       -0.891     --         +0.039   0         0      79,223   0.510        `R3 <r3.rst>`_
 =====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
 
 Cells are Yosys's count for S1, S2, C2, C3 and C4, and the placed instances
@@ -39,8 +39,7 @@ cells. C5 to C7 reused R2's placement (the RTL before the changes of R3) and
 give setup at ss and hold at ff in ``func`` with propagated clocks and
 global-route parasitics. E1 is the production ECO tried on R2's routed
 layout, judged by sign-off with the ECO's own constraints (its shift-mode
-miss is R2's ``rst_n`` path). R3 gives the flow's own worst setup slack at ss
-after global routing and its repair; its sign-off run is in its record. Overflow is global routing's, DRC sign-off's.
+miss is R2's ``rst_n`` path). R3 gives sign-off's figures of its fourth build. Overflow is global routing's, DRC sign-off's.
 
 Cells by unit
 =============

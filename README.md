@@ -7,12 +7,12 @@ and with the previous sweep, unwraps the phase in time and along range, and
 sends out a 24-bit strain and an 8-bit quality for every bin, 30 cycles later.
 It is one flat sky130hd block, `shimoni`, with six 512x32 SRAMs.
 
-![Routed layout of shimoni, run R2](doc/images/layout.png)
+![Routed layout of shimoni, run R3](doc/images/layout.png)
 
 The north row holds the baseline trace and the even unwrap bank, the south row
 the previous trace and the odd unwrap bank. The logic band between them runs
 from the stream input (west) to the strain output (east). The picture is the
-routed layout of run R2 (`make layout-picture`), without the power grid.
+routed layout of run R3, build 4 (`make layout-picture`), without the power grid.
 
 ## Status
 
@@ -21,16 +21,17 @@ engineering samples and the production revision `shimoni_eco` is a
 hold-and-transition ECO on the base's routed layout (60 ps hold uncertainty,
 1.0 ns maximum transition). Both are built and judged by one `make signoff`.
 
-The last complete sign-off of the base is R2 (RTL 60dc587, flow f39f720),
-SIGNOFF FAIL on slack, clocks and electrical. Run R3 (commit 21dbaec, a clean
-clone) carries the fixes for all three: the core-in-reset crossing now starts
-at a `clk` flop, the APB read-data buffers stay with their drivers, and a
-clock tree built from a budget replaces the tree builder's. Its first
-sign-off (build 3) stopped on a naming fault of the new tree, now fixed, and
-showed a new setup miss of 0.87 ns inside a CORDIC, which the flow's global
-route of build 4 confirms (-0.84 ns). The ECO was proved on R2's layout (E1)
-and has not yet run on R3. Open items, each with its cause, are in
-[signoff/pending](signoff/pending) and in [the R3 record](runs/r3.rst).
+The last sign-off of the base is R3 build 4 (commit 21dbaec, `make signoff`
+in a clean clone, with the placement stages of its third build reused):
+SIGNOFF FAIL, 25 checks passed, failed slack and clocks, open electrical. It
+closes R2's shift-mode crossing, clock-pin slews and APB read-data loads, but
+shows a new setup miss of 0.891 ns and 126 slews over 1.5 ns inside one
+CORDIC, where the guide region packs it densely, and the clock tree is
+0.054 ns over its insertion budget. The clocks failure is only the two
+pending rows that no longer fail, which are now removed. The ECO was proved
+on R2's layout (E1) and has not yet run on R3. Open items, each with its
+cause, are in [signoff/pending](signoff/pending) and in
+[the R3 record](runs/r3.rst).
 
 ## Targets and results
 
@@ -40,24 +41,24 @@ those figures are estimates.
 
 | target | specification | base `shimoni` | run | production `shimoni_eco` | run |
 |---|---|---|---|---|---|
-| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.211 ns (R2); -0.874 ns, 24 endpoints in one CORDIC (open) | R2; R3 build 3 | +0.324 ns on R2's layout | E1 |
-| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.054 ns at ff | R2 | +0.035 ns at ff | E1 |
-| shift mode, 40 ns | setup and hold slack >= 0 | -3.086 ns on the rst_n crossing (R2); the crossing now starts at a flop, and nothing failed under its pending row | R2; R3 build 3 | -2.912 ns (R2's RTL) | E1 |
-| max transition | 1.5 ns base, 1.0 ns ECO | 126 pins over, worst 1.90 ns, in the same CORDIC (open) | R3 build 3 | no pin over 1.0 ns, worst 0.93 ns | E1 |
+| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | -0.891 ns, 26 endpoints in one CORDIC (open) | R3 build 4 | +0.324 ns on R2's layout | E1 |
+| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.039 ns at ff | R3 build 4 | +0.035 ns at ff | E1 |
+| shift mode, 40 ns | setup and hold slack >= 0 | +9.105 ns at ss | R3 build 4 | -2.912 ns (R2's RTL) | E1 |
+| max transition | 1.5 ns base, 1.0 ns ECO | 126 pins over, worst 1.90 ns, in the same CORDIC (open) | R3 build 4 | no pin over 1.0 ns, worst 0.93 ns | E1 |
 | ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.32% (447 added, 580 resized), largest move 5 sites | E1 |
-| clock insertion delay at ss | 3.5 ns | 3.170 - 3.597 ns, global route (open) | R3 build 4 | same tree | -- |
-| clock skew | 0.6 ns | 0.427 ns at ss, 0.188 ns at ff, global route | R3 build 4 | same tree | -- |
-| clock-pin slew at tt | 150 ps (sign-off) | 0 over 150 ps at global route (C7) | C7 | -- | -- |
+| clock insertion delay at ss | 3.5 ns | 3.014 - 3.554 ns over every register and SRAM clock pin (open) | R3 build 4, `scripts/clock_report.py` | same tree | -- |
+| clock skew | 0.6 ns | 0.541 ns at ss, 0.156 ns at ff | R3 build 4, `scripts/clock_report.py` | same tree | -- |
+| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 83 ps | R3 build 4, sign-off clocks | -- | -- |
 | sustained rate | 1,024 cycles per 1,024-beat sweep | 1,024 | bench, workload | same logic | -- |
 | latency | at most 34 + W/2 = 38 cycles | 30 cycles (26 + W/2) | bench, every run | same logic | -- |
-| cells | about 37,000 (an estimate) | 75,409 synthesised, 78,048 placed | R2 | 78,495 placed | E1 |
+| cells | about 37,000 (an estimate) | 75,248 synthesised, 79,223 placed | R3 build 4 | 78,495 placed | E1 |
 | utilisation at the floorplan | 45% | 45.5% (48.3% as placed) | R2 | -- | -- |
 | outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2 | same | -- |
 | flops behind clock gates | at least 90% | 92.7% | R2, R3 build 4 | same | -- |
 | idle power | at most 15% of full load | 5.1% | R2 | -- | -- |
 | hold buffers | under 8% of cell area | 0.12% | R2 | 0.13% | E1 |
-| static IR drop | 2% per rail | 0.06% (every met5 strap fed, a lower bound) | R2 | -- | -- |
-| DRC, LVS, antenna | clean | clean | R2 | DRC, LVS clean; 1 antenna violation (open) | E1 |
+| static IR drop | 2% per rail | 0.06% (every met5 strap fed, a lower bound) | R3 build 4 | -- | -- |
+| DRC, LVS, antenna | clean | clean | R3 build 4 | DRC, LVS clean; 1 antenna violation (open) | E1 |
 | RTL coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off coverage, in CI | same RTL | -- |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, in CI | same RTL | -- |
 
