@@ -76,7 +76,7 @@ module shimoni_tb;
   logic [95:0]  expected_beats [EXPECT_DEPTH];
   logic [159:0] apb_operations [APB_DEPTH];
   logic [31:0]  params [5];
-  logic [31:0]  figure_params [5] = '{5{32'd0}};
+  logic [31:0]  figure_params [5] = '{32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
 
   // +test names the first case and +then a comma-separated list of cases
   // replayed after it in the same simulation
@@ -224,7 +224,8 @@ module shimoni_tb;
     $display("%0d stream lines, %0d output beats, %0d APB operations, W = %0d",
              stream_length, expected_count, apb_count, window_bins);
     if (figure_params[1] == 0 && figure_params[2] == 0)
-      figure_params = params;
+      foreach (params[i])
+        figure_params[i] = params[i];
     return 1'b1;
   endfunction
 
