@@ -76,7 +76,7 @@ remove_fillers
 
 # every cell as the base has it
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation]]
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 global_route -start_incremental
@@ -134,6 +134,71 @@ proc fits {taken segments y left right self} {
   return 1
 }
 
+# drive strengths of each cell function
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.*)_([0-9]+)$} [$master getName] -> function drive]} { dict lappend drives $function [list $drive $master] }
+  }
+}
+
+# sizes to try, the repair's first
+proc sizes {chosen base} {
+  global drives
+  set masters [list $chosen]
+  if {![regexp {^(.*)_([0-9]+)$} [$chosen getName] -> function top]} { return $masters }
+  set bottom 0
+  regexp {_([0-9]+)$} $base -> bottom
+  foreach size [lsort -integer -decreasing -index 0 [dict get $drives $function]] {
+    lassign $size drive master
+    if {$drive < $top && $drive > $bottom} { lappend masters $master }
+  }
+  return $masters
+}
+
+# Held cells keep their cell and place. The repair may size one again, so it
+# is put back afterwards and its output nets are repaired on their own, with
+# the cell dont_touch for that net only. A dont_touch cell that is a load
+# stops repair_design with RSZ-3006 when it buffers in front of its pin.
+proc restore_held {} {
+  global block held
+  set restored {}
+  foreach name [array names held] {
+    set inst [$block findInst $name]
+    lassign $held($name) master x y orient
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]} continue
+    set status [$inst getPlacementStatus]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    lappend restored $inst
+  }
+  return $restored
+}
+
+proc repair_held_nets {insts} {
+  global block
+  set count [llength [$block getInsts]]
+  set nets 0
+  foreach id {34 35 36 37 55 56 57} { suppress_message RSZ $id }
+  foreach inst $insts {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+      set sta_net [sta::find_net [$net getName]]
+      if {$sta_net eq "NULL"} { error "net [$net getName] of held cell [$inst getName] not found in the timing graph" }
+      $inst setDoNotTouch 1
+      # no wire-length limit, slew and load margins of 20 % as in repair_design above
+      rsz::repair_net_cmd $sta_net 0 20 20
+      $inst setDoNotTouch 0
+      incr nets
+    }
+  }
+  foreach id {34 35 36 37 55 56 57} { unsuppress_message RSZ $id }
+  return [list $nets [expr {[llength [$block getInsts]] - $count}]]
+}
+
 set segments {}
 foreach row [$block getRows] {
   set bounds [$row getBBox]
@@ -146,21 +211,24 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # Repair, then place. New cells go wherever there is room. A resized cell
 # stays where it is if it fits, else takes the nearest free place within a
 # few sites: 5 sites (2.3 um) along its row, or one row up or down within
-# as many sites. One that finds none gets its own cell back and keeps it
-# (dont_touch) in the next round, where the repair buffers its net instead.
-# A second round repairs what placing the new cells changed.
+# as many sites. One that finds none tries the smaller drives of its
+# function in the same way, and failing those gets its own cell back. From
+# then on it is held at that cell, and its nets are buffered instead. A
+# further round repairs what placing the new cells and holding changed.
 #
 # The repair estimates every net from the base's global routes, which read
 # setup 0.08 ns worse than the SPEF. With the SPEF alone the nets that it
 # changes get no wire model (EST-0027), so new buffers and larger drivers
 # look free: a trial that way left 117 pins over the limit and a setup miss
 # of 0.2 ns. Slew, load and hold margins are the base flow's.
-set reverted 0
+set max_rounds 3
 for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
   if {$round == 1} { puts $summary [timing_summary "base, global-route estimate"] }
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
+  lassign [repair_held_nets [restore_held]] nets buffers
+  if {$nets} { puts $summary "round $round: $nets nets of held cells repaired again, $buffers buffers" }
+  repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
   # Hold endpoints that the repair leaves (RSZ-0064) get a delay cell at
@@ -173,6 +241,15 @@ for {set round 1} {1} {incr round} {
     set label hold[expr {900000 + [incr leftover]}]
     insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pin \
       -buffer_name $label -net_name ${label}_net
+  }
+
+  # repair_timing takes its parasitics from the routing when the block reads
+  # as routed, so the held cells' nets are estimated from global routes again.
+  set restored [restore_held]
+  if {[llength $restored]} {
+    estimate_parasitics -global_routing
+    lassign [repair_held_nets $restored] nets buffers
+    puts $summary "round $round: [llength $restored] held cells sized by the timing repair, restored; $buffers buffers"
   }
 
   dict for {name master} $clock_cells {
@@ -192,6 +269,7 @@ for {set round 1} {1} {incr round} {
     set size($name) [$inst getMaster]
     $inst swapMaster [[ord::get_db] findMaster [lindex $before($name) 0]]
     $inst setPlacementStatus PLACED
+    $inst setOrient [lindex $before($name) 4]
     $inst setLocation {*}[lrange $before($name) 2 3]
     $inst setPlacementStatus LOCKED
   }
@@ -206,40 +284,54 @@ for {set round 1} {1} {incr round} {
     }
   }
   set taken [occupancy]
-  set failed {}
+  set smaller 0
+  set own 0
   foreach inst $resized {
     set name [$inst getName]
-    lassign [lrange $before($name) 2 3] x y
-    set width [$size($name) getWidth]
+    lassign $before($name) base status x y orient
     set spot ""
-    foreach offset $offsets {
-      lassign $offset sites rows
-      set left [expr {$x + $sites * $site_width}]
-      set row_y [expr {$y + $rows * $row_height}]
-      if {![dict exists $segments $row_y]} continue
-      if {[fits $taken $segments $row_y $left [expr {$left + $width}] $name]} { set spot [list $left $row_y]; break }
+    foreach master [sizes $size($name) $base] {
+      set width [$master getWidth]
+      foreach offset $offsets {
+        lassign $offset sites rows
+        set left [expr {$x + $sites * $site_width}]
+        set row_y [expr {$y + $rows * $row_height}]
+        if {![dict exists $segments $row_y]} continue
+        if {[fits $taken $segments $row_y $left [expr {$left + $width}] $name]} { set spot [list $left $row_y]; break }
+      }
+      if {$spot ne ""} break
     }
-    if {$spot eq ""} { lappend failed $inst; continue }
-    $inst swapMaster $size($name)
+    if {$spot eq ""} {
+      set held($name) [list $base $x $y $orient]
+      incr own
+      continue
+    }
+    # setOrient keeps the origin, not the lower-left corner, so it goes first
+    $inst swapMaster $master
     $inst setPlacementStatus PLACED
-    $inst setLocation {*}$spot
     $inst setOrient [dict get $orients $row_y]
+    $inst setLocation {*}$spot
     $inst setPlacementStatus LOCKED
     dict lappend taken [lindex $spot 1] [list [lindex $spot 0] [expr {[lindex $spot 0] + $width}] $name]
+    if {$master ne $size($name)} { incr smaller }
+    if {$master ne $size($name) || [info exists held($name)]} {
+      set held($name) [list [$master getName] {*}$spot [dict get $orients $row_y]]
+    }
   }
-  if {![llength $failed] && $round >= 2} break
-  if {$round == 3} { error "[llength $failed] resized cells still without room after $round rounds" }
-  foreach inst $failed {
-    $inst setDoNotTouch 1
-    incr reverted
-  }
-  puts $summary "round $round: [llength $failed] resized cells without room, back to their own cells"
+  puts $summary "round $round: [expr {$smaller + $own}] resized cells without room at the repair's size;\
+    $smaller took a smaller drive, $own their own cells"
+  if {$smaller + $own == 0 && $round >= 2} break
+  if {$round == $max_rounds} { error "[expr {$smaller + $own}] resized cells still without room after $round rounds" }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)]} { $inst setPlacementStatus [lindex $before($name) 1] } else { $inst setPlacementStatus PLACED }
 }
-puts $summary "hold endpoints mended by hand: $leftover, resized cells reverted: $reverted"
+set own 0
+foreach name [array names held] {
+  if {[lindex $held($name) 0] eq [lindex $before($name) 0]} { incr own }
+}
+puts $summary "hold endpoints mended by hand: $leftover; held cells: [array size held], [expr {[array size held] - $own}] at a smaller drive, $own at their own cells"
 
 # The base has one tie cell closer than the padding to a neighbour, so the
 # check runs without it.
