@@ -1,5 +1,37 @@
+# Repair again on the final global routes
+# The stock repair reroutes the nets that it changed at the end, and in the
+# CORDIC band some of them come back with long detours that nothing checks
+# again (R3: one o21ai_2 routed 190 um out of its way, 1.6 ns slew, -0.84 ns
+# at global route after the repair had reached +0.08 ns). Each round here is
+# followed by an incremental route, and at most three are run.
+proc global_route_misses {label} {
+  estimate_parasitics -global_routing
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  utl::info FLW 970 [format "%s: worst setup slack %.3f ns, %d slew and %d load misses" \
+    $label $slack $slews $loads]
+  return [expr {$slack < 0 || $slews > 0 || $loads > 0}]
+}
+
+# Nets longer than 250 um are buffered as well. Unbuffered, a few of them
+# (an APB input from its pin, SRAM inputs down the channels) collected a
+# dozen antenna diodes or more each, and the diodes took them over their
+# slew limit after the repair (R3), so the first round always runs.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![global_route_misses "repair round $round"] && $round > 1} break
+  global_route -start_incremental
+  repair_design -max_wire_length 250 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing_helper -setup
+  detailed_placement
+  global_route -end_incremental
+}
+
 # Antennas, with a 30 % margin on every ratio. The SRAM inputs carry the
 # gate area of the run-time LEF copy, so nets into them are repaired too.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+if {[global_route_misses "after antennas"]} {
+  report_check_types -max_slew -max_capacitance -violators
+}
