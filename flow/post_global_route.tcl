@@ -3,7 +3,7 @@
 # CORDIC band some of them come back with long detours that nothing checks
 # again (R3: one o21ai_2 routed 190 um out of its way, 1.6 ns slew, -0.84 ns
 # at global route after the repair had reached +0.08 ns). Each round here is
-# followed by an incremental route, and at most three are run.
+# followed by an incremental route.
 proc global_route_misses {label} {
   estimate_parasitics -global_routing
   set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -14,14 +14,17 @@ proc global_route_misses {label} {
   return [expr {$slack < 0 || $slews > 0 || $loads > 0}]
 }
 
-# Nets longer than 250 um are buffered as well. Unbuffered, a few of them
-# (an APB input from its pin, SRAM inputs down the channels) collected a
-# dozen antenna diodes or more each, and the diodes took them over their
-# slew limit after the repair (R3), so the first round always runs.
-for {set round 1} {$round <= 3} {incr round} {
+# At most two rounds: the first always runs. A limit of 250 um on every
+# net's wire, tried in the first build of R4, buffered the channel nets on
+# critical paths, moved cells up to 350 um in legalisation, left -0.667 ns
+# and stopped the second round's incremental route with GRT-0229. Buffering
+# only the 329 nets over 500 um left -0.073 ns after antennas. Without either,
+# the same database reached +0.168 ns before antennas and +0.002 ns after,
+# with five long nets over their slew limit from the diodes put on them.
+for {set round 1} {$round <= 2} {incr round} {
   if {![global_route_misses "repair round $round"] && $round > 1} break
   global_route -start_incremental
-  repair_design -max_wire_length 250 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing_helper -setup
   detailed_placement
   global_route -end_incremental
