@@ -27,6 +27,9 @@ C6     global route, own tree        +0.119     0          +0.047   0         --
 C7     global route, own tree        +0.007     0          +0.060   0         --     78,406   0.505        `C5 <c5.rst>`_
 E1     ECO on R2, GDS, sign-off      -2.912     --         +0.035   0         0      78,495   --           `E1 <e1.rst>`_
 R3     GDS, sign-off (build 4)       -0.891     --         +0.039   0         0      79,223   0.510        `R3 <r3.rst>`_
+R4     global route (build 1)        -0.667     --         --       --        --     --       --           `R4 <r4.rst>`_
+R4     GDS, sign-off (build 2)       +0.209     --         +0.044   0         0      79,284   0.510        `R4 <r4.rst>`_
+E2     ECO on R4, GDS, sign-off      +0.183     --         +0.022   0         0      79,885   0.519        `E2 <e2.rst>`_
 =====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
 
 Cells are Yosys's count for S1, S2, C2, C3 and C4, and the placed instances
@@ -39,7 +42,9 @@ cells. C5 to C7 reused R2's placement (the RTL before the changes of R3) and
 give setup at ss and hold at ff in ``func`` with propagated clocks and
 global-route parasitics. E1 is the production ECO tried on R2's routed
 layout, judged by sign-off with the ECO's own constraints (its shift-mode
-miss is R2's ``rst_n`` path). R3 gives sign-off's figures of its fourth build. Overflow is global routing's, DRC sign-off's.
+miss is R2's ``rst_n`` path). R3 gives sign-off's figures of its fourth build, and R4 those of its second;
+R4's first build gives the global-route estimate where it stopped. E2 is
+the production ECO on R4's second build, judged with the ECO's constraints. Overflow is global routing's, DRC sign-off's.
 
 Cells by unit
 =============

@@ -1,0 +1,108 @@
+=====================================================
+E2: production ECO on R4's routed layout
+=====================================================
+
+E2 is the production ECO that ``make signoff`` of R4 ran on build 2's routed
+database (``make signoff-eco``: ``make eco``, then
+``signoff run signoff/shimoni_eco.toml --record``, the two ECO checks and the
+project's checks of the revision). It is the first ECO run with held cells
+put back after each repair instead of made dont_touch, the fault that
+stopped R3's ECO (RSZ-3006). ``make eco`` took 42 minutes on 8 threads,
+most of it in detailed routing and three antenna rounds.
+
+The count before
+================
+
+The ECO's own summary (``eco_summary.log``) times the base with the ECO's
+constraints (60 ps hold uncertainty, 1.0 ns maximum transition)::
+
+    base, signoff's SPEF
+      ss_100C_1v60   setup +0.209 ns  hold +0.225 ns
+      ff_n40C_1v95   setup +4.206 ns  hold +0.024 ns
+      tt_025C_1v80   setup +3.598 ns  hold +0.063 ns
+      transition pins over: 3189
+    clock-tree cells and sinks: 4922
+
+No hold endpoint fails with 60 ps of uncertainty, since the base flow repairs
+hold with a 50 ps margin. 3,189 pins are over 1.0 ns at ss, among them the
+133 pins of the four diode-loaded nets that the base leaves over 1.5 ns
+(runs/r4.rst). The counted base is 79,284 placed cells without fill, taps and
+decaps, so 3% allows 2,378 changes.
+
+What the ECO did
+================
+
+::
+
+    round 1: 236 resized cells without room at the repair's size; 3 took a smaller drive, 233 their own cells
+    round 2: 196 nets of held cells repaired again, 182 buffers
+    round 2: 3 resized cells without room at the repair's size; 0 took a smaller drive, 3 their own cells
+    round 3: 18 nets of held cells repaired again, 4 buffers
+    round 3: 0 resized cells without room at the repair's size; 0 took a smaller drive, 0 their own cells
+    held cells: 239, 3 at a smaller drive, 236 at their own cells
+    cells added 528, resized 615, moved 225; largest move 5 sites and 1 rows (u_cordic_base/_11707_)
+    nets rerouted: 2445
+    after repair, global-route estimate
+      ss_100C_1v60   setup +0.110 ns  hold +0.413 ns
+      ff_n40C_1v95   setup +4.182 ns  hold +0.051 ns
+      tt_025C_1v80   setup +3.636 ns  hold +0.143 ns
+      transition pins over: 0
+
+Routing then took three antenna rounds (25, then 3, then 0 nets), which
+added 73 diodes.
+
+The project's ECO checks::
+
+    func: hold uncertainty clk 0.060, apb_clk 0.060 ns; maximum transition 1 ns
+    shift: hold uncertainty clk 0.060, apb_clk 0.060 ns; maximum transition 1 ns
+    PASS eco constraints
+    counted base cells 79,284, of which 4,922 in the clock tree or its sinks; macros 6
+    added 601, resized 615, removed 0: 1.53 % of the base (at most 3.0 %)
+    other cells moved 225; largest move 5 sites and 1 rows (u_cordic_base/_11707_), at most 5 sites and 1 rows
+    macros and clock-tree cells changed or moved: 0
+    PASS eco changes
+
+Sign-off's own change figure, ``eco_change_pct``, is 1.44% (goal at most
+3%); it counts the instances differently from the project's check, which
+counts every added cell, diodes included, against the placed base.
+
+Sign-off of the revision
+========================
+
+::
+
+    SIGNOFF FAIL shimoni_eco (not signed off): 28 passed; failed: electrical
+    FAIL  electrical slew/func/ss_100C_1v60: 1 pins over; worst apb_clk_branch_0_inverter/A 1.078 ns (at most 1)
+                     slew/shift/ss_100C_1v60: the same pin
+    PASS  frozen     6 of 6 items passed (logic, ports, clock tree, pins, pin order, outline: 0 changes)
+    PASS  goals      eco_change_pct 1.4403 (at most 3), die_area_um2 2.9122e+06 (at most 2.913e+06)
+
+The one pin over is the input of a branch inverter of the ``apb_clk`` tree.
+Its net runs from the entry inverter (``clkinv_16`` at the channel-B mouth,
+1,470.6, 19.0 um) to the two branch inverters (506.5, 554.9 and
+1,356.1, 652.8 um), about 1.5 mm of wire to the farther one with a single
+driver. The ECO keeps every clock-tree cell and its place, so it cannot
+mend this net; the fix belongs in the base's tree (a repeater on that trunk),
+and it was not tried in this run. It stands in ``signoff/pending``. The
+sign-off run was made before that row was added, so it reads FAIL rather
+than OPEN.
+
+=======================================  ===============  ===============
+figure                                   base (R4 b2)     ECO (E2)
+=======================================  ===============  ===============
+setup slack, func, ss                    +0.209 ns        +0.183 ns
+setup slack, shift, ss                   +9.194 ns        +9.431 ns
+hold slack, ff (40 ps base, 60 ps ECO)   +0.044 ns        +0.022 ns
+hold slack, tt                           +0.083 ns        +0.062 ns
+pins over the revision's transition      133 (1.5 ns)     1 (1.0 ns)
+clock-pin slew at tt, worst              82.9 ps          81.5 ps
+clk insertion at ss, every sink          3.002 - 3.553    3.002 - 3.523
+clk skew at ss, every sink               0.550 ns         0.521 ns
+cell area                                510,395 um2      519,048 um2
+power at tt on the workload              102.5 mW         102.9 mW
+static drop, worst rail                  0.055 %          0.055 %
+DRC, LVS, antennas                       clean            clean
+=======================================  ===============  ===============
+
+Power includes 41.3 mW of SRAM estimate, and timing through the SRAMs is an
+estimate, because their Liberty is typical only.
