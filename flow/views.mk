@@ -3,7 +3,9 @@
 # views-eco for the ECO revision's.
 
 HANDOFF = build/handoff
-ECO_DIR ?= $(SIGNOFF_WORK)/eco
+# where eco/eco.mk writes the revision (ECO_RESULTS there); this file is
+# included first, so the path is spelt out here
+ECO_DIR ?= $(SIGNOFF_WORK)/eco/results/sky130hd/shimoni/base
 ECO_ODB ?= $(ECO_DIR)/6_final.odb
 ECO_GDS ?= $(ECO_DIR)/6_final.gds
 
