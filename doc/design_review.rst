@@ -305,3 +305,52 @@ Faults that the plan's readings did not show, found by a test or a run.
      - Only input buffers are moved to their pins.
      - Sign-off electrical (run R3).
 
+   * - F4
+     - The stock repair at global route ends with an incremental route that
+       sent some of the nets it had changed on long detours, and nothing
+       timed them again: setup -0.84 ns at global route and -0.891 ns at
+       sign-off in one CORDIC, with 126 pins over 1.5 ns (R3).
+     - high
+     - ``flow/post_global_route.tcl`` repairs again on the final routes, in
+       at most two rounds.
+     - Sign-off slack, +0.209 ns at ss (run R4 build 2).
+   * - F5
+     - The production ECO stopped with RSZ-3006: a resized cell without
+       room, put back and made dont_touch, became a load that the repair
+       had to buffer in front of (R3).
+     - medium
+     - Such cells are held by being put back after each repair, with their
+       output nets repaired on their own; a smaller drive is tried first.
+     - ``make eco`` and ``scripts/check_eco_changes.py`` (run E2).
+   * - F6
+     - The testbench's parameter initialisation used a replicated array
+       literal and a whole-array copy that Icarus rejects, so the idle-power
+       check could not run on the routed netlist (R3).
+     - low
+     - Element-wise initialisation.
+     - ``scripts/idle_power.py`` (run R4 build 2); sign-off bench.
+   * - F7
+     - Antenna repair after the last timing repair puts 22 to 44 diodes on
+       four long, lightly driven nets and takes them over the 1.5 ns slew
+       limit (133 pins, 1.966 ns at ss); a repair after antenna repair stops
+       with EST-0104 (R4).
+     - medium
+     - Open in the base (listed in ``signoff/pending``); the production
+       revision's repair at 1.0 ns covers the nets.
+     - Sign-off electrical (run R4 build 2 and run E2).
+   * - F8
+     - The ``apb_clk`` trunk net from the entry inverter at the channel-B
+       mouth runs about 1.5 mm to its farther branch inverter with one
+       driver: 1.078 ns at ss, within the base's 1.5 ns but over the
+       production revision's 1.0 ns (E2).
+     - medium
+     - Open: the ECO keeps every clock-tree cell, so a repeater on that
+       trunk goes into the base's tree (listed in ``signoff/pending``).
+     - Sign-off electrical of ``shimoni_eco`` (run E2).
+   * - F9
+     - ``make views-eco`` read the ECO database from a path older than the
+       ECO's results folder, so ``make signoff`` built no views of the
+       production revision (R4).
+     - low
+     - ``flow/views.mk`` names the folder that ``eco/eco.mk`` writes.
+     - ``make views-eco`` and ``scripts/check_views.py`` (run E2).

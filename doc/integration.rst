@@ -24,8 +24,9 @@ revision           use                   sign-off rules
 The production revision is an ECO on the base's routed layout. It adds and
 resizes buffers on nets whose transition exceeds 1.0 ns and on hold paths
 that the higher uncertainty exposes, and moves no other cell by more than
-five sites. Tried on the routed layout of run R2, it changed 1.32% of the
-instances and left no pin over 1.0 ns (run E1).
+five sites. On the routed layout of run R4 it changed 1.53% of the
+instances and left one pin over 1.0 ns, the input of an ``apb_clk`` branch
+inverter at 1.078 ns on a clock trunk net that the ECO keeps (run E2, open).
 
 Outline and pins
 ================
@@ -65,7 +66,7 @@ the east edge, so the chip must run its met5 onto them, or drop vias from met5
 straps of its own that cross them, rather than abut at the edge. The block
 routes signals on met1 to met4 only, and met5 carries nothing but the straps.
 
-The static drop was 0.06% in run R2 with every met5 strap fed. That is a lower bound,
+The static drop was 0.055% in run R4 (build 2) with every met5 strap fed. That is a lower bound,
 because the real drop depends on how the chip's grid feeds the straps. The
 specification allows 2% on each rail.
 
@@ -73,23 +74,27 @@ Clocks
 ======
 
 ``clk`` (12.207 ns) and ``apb_clk`` (20 ns) are asynchronous to each other.
-Both enter in the south edge, and each has a ``clkbuf_16`` at its pin. The
+Both enter in the south edge, and each pin drives ``clkinv_8`` entry
+inverters beside it (the own tree of the specification's clocking section). The
 tree's insertion delay and skew, from the pin to every register and SRAM
 clock pin, are:
 
-=====================  ===============  ===============  ===============  ===============
-run                    ``clk`` at ss    ``clk`` at ff    ``apb_clk`` ss   ``apb_clk`` ff
-=====================  ===============  ===============  ===============  ===============
-R3, global route       3.170 - 3.597    1.247 - 1.435    1.727 - 2.143    0.748 - 0.932
-R2, sign-off SPEF      3.504 - 4.161    1.293 - 1.559    --               --
-=====================  ===============  ===============  ===============  ===============
+=========================  ===============  ===============  ===============  ===============
+run                        ``clk`` at ss    ``clk`` at ff    ``apb_clk`` ss   ``apb_clk`` ff
+=========================  ===============  ===============  ===============  ===============
+R4 build 2, ``shimoni``    3.002 - 3.553    1.165 - 1.324    1.907 - 2.334    0.694 - 0.863
+E2, ``shimoni_eco``        3.002 - 3.523    1.165 - 1.317    1.910 - 2.340    0.696 - 0.866
+=========================  ===============  ===============  ===============  ===============
 
 The figures are in ns from the clock pin, over every register and SRAM clock
-pin. R3 has the tree that both revisions are delivered with, but its figures
-are global-route estimates until its sign-off run has extracted the routed
-layout. The ECO revision keeps every clock-tree cell and its place, so its
-figures follow the base's within the few picoseconds that rerouted
-neighbours add.
+pin, from ``scripts/clock_report.py`` with sign-off's extracted parasitics of
+each revision. Skew at ss is 0.550 ns on ``clk`` and 0.428 ns on ``apb_clk``
+in the base, 0.521 and 0.430 ns in the ECO revision; the six SRAM clock pins
+lie between 3.236 and 3.432 ns at ss in the base. The specification's budget
+for the insertion delay is 3.5 ns at ss, so both revisions miss it by a few
+tens of picoseconds, on the latest unwrap-memory registers; this stays open.
+The ECO revision keeps every clock-tree cell and its place, so its figures
+follow the base's within the picoseconds that rerouted neighbours add.
 
 The Liberty models carry these latencies in their clock-to-output and setup
 and hold arcs, so the chip's tree should balance the block's clock pins
@@ -148,7 +153,7 @@ chain    clock        flops       ports
 8        ``apb_clk``  127         ``scan_in[8]``, ``scan_out[8]``
 =======  ===========  ==========  ======================================
 
-The chain lengths are from run R2.
+The chain lengths are from runs R2 and R4 (``scripts/scan_shift.py``).
 ``scan_in[i]`` enters chain i and ``scan_out[i]`` leaves it. Every chain
 shifts on the rising edge and needs no lockup latch, because no chain mixes
 clocks. The order of the flops is in ``scan_chains.tsv`` beside the database.

@@ -703,8 +703,12 @@ up or down within the same 5 sites. The limit keeps each pin of a resized
 cell within about 2.5 um of where the base's routing reached it, so only the
 cell's own nets are routed again and they keep their length. The base is
 placed at 48% utilisation, so most cells have room that close: on R2, 153 of
-733 resized cells found none and got their own cell back, and the repair
-buffered their nets instead. New cells go wherever the placer finds room.
+733 resized cells found none. Such a cell first tries the smaller drives of
+its function within the same sites, and failing those gets its own cell
+back. It is then held at that cell: after each later repair it is put back
+if the repair sized it again, and its output nets are repaired on their own
+with the cell kept for that net, so the repair buffers them instead. New
+cells go wherever the placer finds room.
 
 Method
 ------
@@ -722,11 +726,14 @@ The ECO is one OpenROAD session on the routed database:
    (50 ps margin), and put a delay cell at any hold endpoint that the repair
    leaves.
 5. Place the new cells with every other cell locked, then the resized cells
-   as above. A second round repairs and places again, since new cells may
-   land far from where the repair put them.
+   as above, each in the orientation of the row that it lands in.
+   Further rounds (at most three in all) repair and place again, since new
+   cells may land far from where the repair put them and held cells change
+   their nets; the ECO stops with an error if resized cells still lack room
+   after the third.
 6. Destroy the wiring of every net on a new, resized or moved cell, end the
    incremental global routing, route, and repair antennas with everything
-   but the new diodes locked, routing again after each repair (at most three
+   but the new diodes locked, routing again after each repair (at most five
    times).
 7. Place the fill, connect the supplies and write the database. The GDS is
    merged by the flow's own step.
@@ -771,3 +778,29 @@ stayed over its antenna ratio after three repair rounds, and the ECO now
 allows five. The shift-mode setup miss and the clock-pin slews at tt are the
 base's open items. ``make eco`` took 54.5 minutes on 4 threads, most of it
 in routing.
+
+Results on R4
+-------------
+
+Run E2 is the ECO that ``make signoff`` ran on R4's routed base (build 2),
+the layout of release 1.0. Timing through the SRAMs rests on their
+typical-only Liberty, so those figures are estimates.
+
+=======================================  ===============  ===============
+figure                                   before (base)    after (E2)
+=======================================  ===============  ===============
+setup slack, func, ss                    +0.209 ns        +0.183 ns
+hold slack, ff, 60 ps uncertainty        +0.024 ns        +0.022 ns
+pins over 1.0 ns at ss                   3,189            1
+cells added, resized                     --               601, 615 (1.53%)
+largest move of a resized cell           --               5 sites, 1 row
+held cells (no room within 5 sites)      --               239, 3 at a smaller drive
+hold buffers, share of cell area         0.03%            0.05%
+DRC, LVS, antennas                       clean            clean
+=======================================  ===============  ===============
+
+The before column is the ECO's own timing of the base with sign-off's SPEF
+and the ECO's constraints. The pin left over 1.0 ns is the input of an
+``apb_clk`` branch inverter (1.078 ns), on a trunk net of the base's tree
+that the ECO may not change; it is open, and its fix belongs in the base's
+tree. ``make eco`` took 42 minutes on 8 threads.

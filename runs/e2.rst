@@ -106,3 +106,26 @@ DRC, LVS, antennas                       clean            clean
 
 Power includes 41.3 mW of SRAM estimate, and timing through the SRAMs is an
 estimate, because their Liberty is typical only.
+
+Hand-off views
+==============
+
+Inside ``make signoff``, ``make views-eco`` stopped at once::
+
+    stamp: input build/pnr/eco/6_final.odb can't be read (No such file or directory)
+
+``flow/views.mk`` is included before ``eco/eco.mk`` and defaulted the ECO
+database to an older path. With the path corrected (commit 0a03cb7),
+``make views-eco`` on the same database built and checked the revision's
+views::
+
+    views PASS: 15 views, 0 problems
+
+The project's checks of the revision in the same run::
+
+    PASS hold buffers 24, 240 um2 of 511,928 um2 of cells, 0.05 % (limit 8.0 %)
+    four_state: PASS 698 samples known through and after reset, ID read ok
+    scan_shift: PASS 1232 bits through 9 chains
+    idle/busy standard cells 6.5%, limit 15%
+    idle_power: PASS
+    clock_report: ss clk 3.002 - 3.523 ns, skew 0.521 (insertion over 3.5: FAIL)

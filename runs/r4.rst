@@ -1,6 +1,6 @@
-====================================================
+======================================================
 R4: closure run with repair on the final global routes
-====================================================
+======================================================
 
 R4 is ``make signoff`` from a clean clone of the repository, built in its own
 ``build/pnr``. Its RTL, floorplan, placement and clock tree scripts are R3's,
@@ -33,17 +33,17 @@ Global-route trials on build 1's clock-tree database
 Both trials ran ``do-5_1_grt`` on build 1's ``4_cts.odb`` in folders of
 their own, with at most two repair rounds.
 
-=====================  =================  =================  ==================
-trial                  before antennas    after antennas     misses after
-=====================  =================  =================  ==================
-rounds only, 8 threads +0.168 ns          +0.002 ns          88 slew, 3 load
-329 nets over 500 um   +0.075 ns          -0.073 ns          26 slew, 2 load
-buffered, 4 threads
-=====================  =================  =================  ==================
+==========================  ===============  ===============  ===============
+trial                       before antennas  after antennas   misses after
+==========================  ===============  ===============  ===============
+rounds only, 8 threads      +0.168 ns        +0.002 ns        88 slew, 3 load
+329 nets over 500 um        +0.075 ns        -0.073 ns        26 slew, 2 load
+buffered first, 4 threads
+==========================  ===============  ===============  ===============
 
 With the rounds only, the slew misses after antennas are the diodes and
-loads of five long nets (``input134``, ``place3826``, ``place3827``,
-``place3895`` and ``u_apb_registers/place4369``), each with a dozen or more
+loads of three long nets (driven by ``input134``, ``place3827`` and
+``place3895``), each with a dozen or more
 antenna diodes; 2,667 diodes went in over five iterations. Buffering the
 long nets first left one of them (``input134``, a ``clkdlybuf4s15_1`` input
 buffer with 25 diodes, 1.72 ns) but cost 0.075 ns of setup and put a new
@@ -108,11 +108,12 @@ driver                            cell              loads  diodes   extent (um)
 ``u_unwrap_memory/place3547``     buf_4             1      44       1,225 x 19
 ================================  ================  =====  =======  ===============
 
-At global route they were within their limits before antenna repair and over
-them after it, and no timing repair runs after antenna repair. This is the
+At global route every net was within its limits before antenna repair; the
+first three were over them after it, and the fourth is over at sign-off. No
+timing repair runs after antenna repair. This is the
 base's open electrical item, with the three attempts above (a wire limit on
 every net, the long nets buffered first, and the nets repaired after antenna
-repair, which stops with EST-0104; see below). The production revision's
+repair, which stops with EST-0104). The production revision's
 repair at 1.0 ns covers these nets.
 
 Sign-off's other classes passed: DRC, LVS, antennas, equivalence, RTL,
