@@ -340,9 +340,9 @@ Faults that the plan's readings did not show, found by a test or a run.
      - Sign-off electrical (run R4 build 2 and run E2).
    * - F8
      - The ``apb_clk`` trunk net from the entry inverter at the channel-B
-       mouth runs about 1.5 mm to its farther branch inverter with one
-       driver: 1.078 ns at ss, within the base's 1.5 ns but over the
-       production revision's 1.0 ns (E2).
+       mouth to four branch inverters carries 0.47 pF (0.389 pF of wire) on
+       one ``clkinv_16``: 1.078 ns at ss at the farthest branch, within the
+       base's 1.5 ns but over the production revision's 1.0 ns (E2).
      - medium
      - Open: the ECO keeps every clock-tree cell, so a repeater on that
        trunk goes into the base's tree (listed in ``signoff/pending``).

@@ -78,12 +78,14 @@ Sign-off of the revision
     PASS  goals      eco_change_pct 1.4403 (at most 3), die_area_um2 2.9122e+06 (at most 2.913e+06)
 
 The one pin over is the input of a branch inverter of the ``apb_clk`` tree.
-Its net runs from the entry inverter (``clkinv_16`` at the channel-B mouth,
-1,470.6, 19.0 um) to the two branch inverters (506.5, 554.9 and
-1,356.1, 652.8 um), about 1.5 mm of wire to the farther one with a single
-driver. The ECO keeps every clock-tree cell and its place, so it cannot
-mend this net; the fix belongs in the base's tree (a repeater on that trunk),
-and it was not tried in this run. It stands in ``signoff/pending``. The
+Its net, ``apb_clk_entry``, runs from the entry inverter (``clkinv_16`` at
+the channel-B mouth, 1,476, 21 um) to four branch inverters, the farthest at
+(509, 556) um, and carries 0.389 pF of wire, 0.47 pF in all, on that one
+driver (``report_net`` with sign-off's ss SPEF). The ECO keeps every
+clock-tree cell and its place, so it cannot mend this net (a wider wire would add
+capacitance to a driver that is already the largest clock inverter); the fix belongs in the base's tree (a
+repeater on that trunk, or the branches fed from nearer), and it was not
+tried in this run. It stands in ``signoff/pending``. The
 sign-off run was made before that row was added, so it reads FAIL rather
 than OPEN.
 

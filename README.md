@@ -35,8 +35,8 @@ whose inputs had not changed). Release 1.0 is built from it
   repair, and the clock insertion delay, 3.553 ns against 3.5 ns.
 - Production `shimoni_eco` (run E2): SIGNOFF FAIL, 28 checks passed, failed
   electrical on one pin: the input of an `apb_clk` branch inverter at
-  1.078 ns against 1.0 ns, on a 1.5 mm clock trunk net that the ECO may not
-  change. Setup +0.183 ns, hold +0.022 ns at ff with 60 ps of uncertainty,
+  1.078 ns against 1.0 ns, on a clock trunk net (0.47 pF on one `clkinv_16`)
+  that the ECO may not change. Setup +0.183 ns, hold +0.022 ns at ff with 60 ps of uncertainty,
   the frozen layout unchanged, 1.53% of the instances changed. The same
   clock insertion delay stays open (3.523 ns).
 
