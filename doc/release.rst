@@ -76,8 +76,8 @@ What stays open
   production revision repairs them.
 - Production transition: one pin, ``apb_clk_branch_0_inverter/A``, at
   1.078 ns against 1.0 ns, on the ``apb_clk`` trunk, which the ECO may not
-  change. The fix is a repeater on that trunk in the base's tree; it was not
-  tried.
+  change. The fix is a repeater on that trunk in the base's tree; one trial,
+  judged only at placement estimate, is recorded in runs/e2.rst.
 - Clock insertion delay at ss: 3.553 ns in the base and 3.523 ns in the
   production revision against 3.5 ns (skew 0.550 and 0.521 ns, within
   0.6 ns), after three tree attempts (runs/c5.rst).

@@ -84,8 +84,8 @@ the channel-B mouth, 1,476, 21 um) to four branch inverters, the farthest at
 driver (``report_net`` with sign-off's ss SPEF). The ECO keeps every
 clock-tree cell and its place, so it cannot mend this net (a wider wire would add
 capacitance to a driver that is already the largest clock inverter); the fix belongs in the base's tree (a
-repeater on that trunk, or the branches fed from nearer), and it was not
-tried in this run. It stands in ``signoff/pending``. The
+repeater on that trunk, or the branches fed from nearer); one trial of
+that is recorded below, outside the flow. It stands in ``signoff/pending``. The
 sign-off run was made before that row was added, so it reads FAIL rather
 than OPEN.
 
@@ -108,6 +108,32 @@ DRC, LVS, antennas                       clean            clean
 
 Power includes 41.3 mW of SRAM estimate, and timing through the SRAMs is an
 estimate, because their Liberty is typical only.
+
+A trial for the open pin, not in the flow
+=========================================
+
+One trial, after the run, rebuilt the tree on R4's placement
+(``3_place.odb``, in a folder of its own, 4 threads) with the section
+driver's span for ``apb_clk`` cut from 1,600 to 800 um in
+``flow/pre_cts.tcl``, so that the tree gets one more level (4 instead of 3).
+Both trees were then compared at ss with placement parasitics
+(``estimate_parasitics -placement``) after the tree step:
+
+=================================  ===============  ===============
+figure                             R4 tree          trial
+=================================  ===============  ===============
+``apb_clk`` levels                 3                4
+load on ``apb_clk_entry``          0.52 pF, 4       0.17 pF, 1
+worst input slew in the tree       0.575 ns         0.421 ns
+=================================  ===============  ===============
+
+On R4's tree sign-off read 1.078 ns where the placement estimate reads
+0.575 ns, so the trial's figure scaled the same way would be near 0.79 ns;
+that is an estimate, not a routed result. The extra level adds two cells and
+their delay to every ``apb_clk`` sink, and the trial changed the global
+routes of the whole block (118 slew and 6 load misses after antennas at
+global route, against 88 and 3). It is the next step for the base's tree,
+to be judged through routing and sign-off.
 
 Hand-off views
 ==============
