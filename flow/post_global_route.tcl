@@ -20,7 +20,7 @@ proc global_route_misses {label} {
 # and stopped the second round's incremental route with GRT-0229. Buffering
 # only the 329 nets over 500 um left -0.073 ns after antennas. Without either,
 # the same database reached +0.168 ns before antennas and +0.002 ns after,
-# with five long nets over their slew limit from the diodes put on them.
+# with three long nets over their slew limit from the diodes put on them.
 for {set round 1} {$round <= 2} {incr round} {
   if {![global_route_misses "repair round $round"] && $round > 1} break
   global_route -start_incremental
@@ -35,6 +35,85 @@ for {set round 1} {$round <= 2} {incr round} {
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Drivers of nets that antenna repair took over their limits
+# Antenna repair comes after the last timing repair and puts a dozen or more
+# diodes on a long net; in R4 three such nets, 500 to 1,225 um with weak
+# drivers (buf_2, buf_4, clkdlybuf4s15_1), ended 133 pins over 1.5 ns at
+# sign-off. The resizer can't follow repair_antennas here (EST-0104), so the
+# driver of each net over its limit takes a stronger cell of its own function
+# by swapMaster, the smallest at drive 8 or the strongest there is, and is
+# legalised and routed again.
+proc over_limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set pins 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    incr pins
+    if {[llength [get_pins -quiet $pin]]} {
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    } else {
+      set net [[[ord::get_db_block] findBTerm $pin] getNet]
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { dict set drivers [[$term getInst] getName] [$net getName] }
+    }
+  }
+  if {$pins != [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+    utl::error FLW 973 "read $pins violating pins from the check report, the timer counts [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
+  }
+  return $drivers
+}
+
+proc stronger_master {master} {
+  if {[$master isBlock]} { return "" }
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> function drive]} { return "" }
+  set choice ""
+  set strongest 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^(.*)_([0-9]+)$} [$other getName] -> other_function other_drive]} continue
+      if {$other_function ne $function || $other_drive <= $drive} continue
+      if {$other_drive >= 8 && ($choice eq "" || $other_drive < $choice_drive)} {
+        set choice $other
+        set choice_drive $other_drive
+      }
+      if {$other_drive > $strongest} {
+        set strongest $other_drive
+        set strongest_master $other
+      }
+    }
+  }
+  if {$choice ne ""} { return $choice }
+  if {$strongest > 0} { return $strongest_master }
+  return ""
+}
+
 if {[global_route_misses "after antennas"]} {
   report_check_types -max_slew -max_capacitance -violators
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set swapped 0
+  dict for {name net} [over_limit_drivers] {
+    set inst [$block findInst $name]
+    set master [stronger_master [$inst getMaster]]
+    if {$master eq ""} {
+      utl::warn FLW 974 "driver $name ([[$inst getMaster] getName]) of $net has no stronger cell"
+      continue
+    }
+    utl::info FLW 975 "driver $name of $net: [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    incr swapped
+  }
+  detailed_placement
+  global_route -end_incremental
+  if {$swapped} {
+    check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_sized.log
+    if {[global_route_misses "after sizing the drivers"]} {
+      report_check_types -max_slew -max_capacitance -violators
+    }
+  }
 }

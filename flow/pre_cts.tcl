@@ -344,7 +344,12 @@ foreach root $roots {
   delay_root [lindex $root 3] $root [dict get $stages [lindex $root 3]]
 }
 
-# apb_clk, as one ungated section
+# apb_clk, as one ungated section. Its driver takes its children within
+# 800 um, not 1,600: with three levels the entry inverter drove four branch
+# inverters across the die on one 0.47 pF net, and the farthest branch's
+# input came to 1.078 ns at ss (run E2, against the production revision's
+# 1.0 ns). A fourth level puts a repeater between them.
+set driver_span 800
 lassign [build_section apb_clk $entry(apb_clk) [clock_sinks $entry(apb_clk)]] items levels
 utl::info FLW 952 "apb_clk: $levels levels"
 global_connect
