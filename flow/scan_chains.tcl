@@ -5,12 +5,6 @@ set block [ord::get_db_block]
 set chain_count 9
 set core_chains 8
 set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-# A chain's slice of the band can lie 1.5 mm from its scan_in pin, since the
-# pins keep the floorplan's order: in R5 the buf_4 at scan_in[6] drove
-# 0.31 pF of wire to its first flop, 1.572 ns at ss against 1.5 ns. The
-# global-route estimate read it under the repair's target, so the input
-# buffers are buf_8 from the start.
-set scan_in_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 
 proc driver_of {net} {
   foreach term [$net getITerms] {
@@ -219,7 +213,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $scan_in connect $port_net
   }
   set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
-  add_buffer $block $scan_in_buffer "scan_in_${index}_buffer" $port_net $net [port_location $scan_in $block]
+  add_buffer $block $port_buffer "scan_in_${index}_buffer" $port_net $net [port_location $scan_in $block]
 
   set position 0
   foreach inst $chain {
