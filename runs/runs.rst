@@ -30,6 +30,9 @@ R3     GDS, sign-off (build 4)       -0.891     --         +0.039   0         0 
 R4     global route (build 1)        -0.667     --         --       --        --     --       --           `R4 <r4.rst>`_
 R4     GDS, sign-off (build 2)       +0.209     --         +0.044   0         0      79,284   0.510        `R4 <r4.rst>`_
 E2     ECO on R4, GDS, sign-off      +0.183     --         +0.022   0         0      79,885   0.519        `E2 <e2.rst>`_
+R5     GDS, sign-off                 +0.161     --         +0.056   0         0      79,243   0.511        `R5 <r5.rst>`_
+E3     ECO on R5, GDS, sign-off      +0.159     --         +0.037   0         0      79,804   0.519        `R5 <r5.rst>`_
+R6     GDS, sign-off (trial)         -0.027     --         +0.047   0         0      --       0.511        `R5 <r5.rst>`_
 =====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
 
 Cells are Yosys's count for S1, S2, C2, C3 and C4, and the placed instances
@@ -44,7 +47,7 @@ global-route parasitics. E1 is the production ECO tried on R2's routed
 layout, judged by sign-off with the ECO's own constraints (its shift-mode
 miss is R2's ``rst_n`` path). R3 gives sign-off's figures of its fourth build, and R4 those of its second;
 R4's first build gives the global-route estimate where it stopped. E2 is
-the production ECO on R4's second build, judged with the ECO's constraints. Overflow is global routing's, DRC sign-off's.
+the production ECO on R4's second build, judged with the ECO's constraints. R5 and E3 are one clean ``make signoff`` (commit 8442e0d), and the release is built from them; R6 is a trial on R5's floorplan (commit d12bdf3, reverted), whose ECO stopped. Cells for R5 and E3 are the placed instances counted by ``scripts/check_eco_changes.py``. Overflow is global routing's, DRC sign-off's.
 
 Cells by unit
 =============
