@@ -335,18 +335,23 @@ Faults that the plan's readings did not show, found by a test or a run.
        limit (133 pins, 1.966 ns at ss); a repair after antenna repair stops
        with EST-0104 (R4).
      - medium
-     - Open in the base (listed in ``signoff/pending``); the production
-       revision's repair at 1.0 ns covers the nets.
-     - Sign-off electrical (run R4 build 2 and run E2).
+     - After antenna repair, ``flow/post_global_route.tcl`` gives the
+       driver of each net over its limit a stronger cell of its own
+       function (``swapMaster``), then legalises and routes again.
+     - Sign-off electrical (run R5: no diode-loaded net over its limits).
+       One other pin stays over in the base, a scan-in net of 1,539 um
+       (1.572 ns, listed in ``signoff/pending``); the production revision
+       repairs it (run E3).
    * - F8
      - The ``apb_clk`` trunk net from the entry inverter at the channel-B
        mouth to four branch inverters carries 0.47 pF (0.389 pF of wire) on
        one ``clkinv_16``: 1.078 ns at ss at the farthest branch, within the
        base's 1.5 ns but over the production revision's 1.0 ns (E2).
      - medium
-     - Open: the ECO keeps every clock-tree cell, so a repeater on that
-       trunk goes into the base's tree (listed in ``signoff/pending``).
-     - Sign-off electrical of ``shimoni_eco`` (run E2).
+     - The ``apb_clk`` driver takes its children within 800 um
+       (``flow/pre_cts.tcl``), which adds a fourth level to that tree.
+     - Sign-off electrical of ``shimoni_eco``: no pin over 1.0 ns, and
+       SIGNOFF PASS with ``--release`` (run E3).
    * - F9
      - ``make views-eco`` read the ECO database from a path older than the
        ECO's results folder, so ``make signoff`` built no views of the
@@ -354,3 +359,11 @@ Faults that the plan's readings did not show, found by a test or a run.
      - low
      - ``flow/views.mk`` names the folder that ``eco/eco.mk`` writes.
      - ``make views-eco`` and ``scripts/check_views.py`` (run E2).
+   * - F10
+     - Each round's repair of the held cells' nets resizes a few more cells
+       that have no room; on R6's trial placement one was still without room
+       after the third round (219, 2, then 1), and ``eco.tcl`` stops with an
+       error there rather than keep that cell at its own size.
+     - medium
+     - Open; the release database (R5) was not affected.
+     - ``make eco`` on R6 (runs/r5.rst).

@@ -604,6 +604,13 @@ gave 0.55 ns and slowed every gate by 0.1 ns. The ungated registers (section
 enables, reset synchronisers, the core side of the crossings) form groups of
 up to 700 um, each with a ``clkbuf_16`` in place of the gate.
 
+The ``apb_clk`` tree (127 registers) is one ungated section built the same
+way, except that its driver takes its children within 800 um rather than
+1,600 um, which gives it four levels. With three levels (run R4) the entry
+inverter drove four branch inverters across the die on one 0.47 pF net, and
+the farthest input read 1.078 ns at ss, over the production revision's
+1.0 ns; with four, no pin of the tree is over it (run E3).
+
 Sections, ungated groups and SRAM branches are then balanced at ss with
 placement parasitics. Inside a section, a child whose earliest leaf is more
 than 0.3 ns ahead of the section's latest takes ``clkbuf_16`` delay stages of
@@ -782,8 +789,7 @@ in routing.
 Results on R4
 -------------
 
-Run E2 is the ECO that ``make signoff`` ran on R4's routed base (build 2),
-the layout of release 1.0. Timing through the SRAMs rests on their
+Run E2 is the ECO that ``make signoff`` ran on R4's routed base (build 2). Timing through the SRAMs rests on their
 typical-only Liberty, so those figures are estimates.
 
 =======================================  ===============  ===============
@@ -804,3 +810,29 @@ and the ECO's constraints. The pin left over 1.0 ns is the input of an
 ``apb_clk`` branch inverter (1.078 ns), on a trunk net of the base's tree
 that the ECO may not change; it is open, and its fix belongs in the base's
 tree. ``make eco`` took 42 minutes on 8 threads.
+
+Results on R5
+-------------
+
+Run E3 is the ECO that ``make signoff`` ran on R5's routed base, the layout
+of release 1.0. The base's tree has the fourth ``apb_clk`` level above.
+Timing through the SRAMs rests on their typical-only Liberty, so those
+figures are estimates.
+
+=======================================  ===============  ===============
+figure                                   before (base)    after (E3)
+=======================================  ===============  ===============
+setup slack, func, ss                    +0.161 ns        +0.159 ns
+hold slack, ff, 60 ps uncertainty        +0.036 ns        +0.037 ns
+pins over 1.0 ns at ss                   3,389            0
+cells added, resized                     --               561, 633 (1.51%)
+largest move of a resized cell           --               5 sites, 1 row
+held cells (no room within 5 sites)      --               233, 2 at a smaller drive
+hold buffers, share of cell area         0.03%            0.05%
+DRC, LVS, antennas                       clean            clean
+sign-off with ``--release``              --               SIGNOFF PASS
+=======================================  ===============  ===============
+
+The before column is the ECO's own timing of the base with sign-off's SPEF
+and the ECO's constraints; the after column is sign-off's. Sign-off's own
+change figure, ``eco_change_pct``, is 1.45% against the goal of 3%.
