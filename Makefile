@@ -99,7 +99,7 @@ cts: place
 grt: cts
 	$(STAMP) $(STAMPS)/grt \
 	  --in $(STAMPS)/cts flow/pre_global_route.tcl flow/port_buffers.tcl flow/sram_inputs.tcl \
-	    flow/post_global_route.tcl \
+	    flow/post_global_route.tcl flow/drivers.tcl \
 	    $(SRAM_VIEWS)/$(SRAM).lef \
 	  $(BACKEND) \
 	  --out $(RESULTS)/5_1_grt.odb \
@@ -115,7 +115,7 @@ route: grt
 
 final: route
 	$(STAMP) $(STAMPS)/final \
-	  --in $(STAMPS)/route \
+	  --in $(STAMPS)/route flow/post_route_repair.tcl flow/drivers.tcl flow/extract.tcl \
 	  $(BACKEND) \
 	  --out $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
 	  -- $(ORFS) do-final do-gds

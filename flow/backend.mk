@@ -19,3 +19,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 
 # detailed route and GDS
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Routed touch-up in the final stage: drivers of nets near their slew limit
+# in the extracted routing are sized up (flow/post_route_repair.tcl)
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/post_route_repair.tcl
