@@ -321,7 +321,17 @@ for {set round 1} {1} {incr round} {
   puts $summary "round $round: [expr {$smaller + $own}] resized cells without room at the repair's size;\
     $smaller took a smaller drive, $own their own cells"
   if {$smaller + $own == 0 && $round >= 2} break
-  if {$round == $max_rounds} { error "[expr {$smaller + $own}] resized cells still without room after $round rounds" }
+  # Cells still without room after the last round keep what they have now:
+  # their own cell in their own place, or the smaller drive that fitted.
+  # Their nets are not repaired again; sign-off judges them. (R6's base
+  # left one such cell, and the stage used to stop here.)
+  if {$round == $max_rounds} {
+    set message "[expr {$smaller + $own}] resized cells still without room after $round rounds:\
+      $smaller at a smaller drive, $own at their own cells, nets not repaired again"
+    utl::warn FLW 979 $message
+    puts $summary $message
+    break
+  }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
