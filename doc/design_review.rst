@@ -365,5 +365,21 @@ Faults that the plan's readings did not show, found by a test or a run.
        after the third round (219, 2, then 1), and ``eco.tcl`` stops with an
        error there rather than keep that cell at its own size.
      - medium
-     - Open; the release database (R5) was not affected.
-     - ``make eco`` on R6 (runs/r5.rst).
+     - ``eco.tcl`` keeps such cells at what they have after the last round
+       (their own cell, or the smaller drive that fitted), says how many
+       (FLW-0979), and leaves their nets to sign-off.
+     - Not exercised yet: the ECO on R7's base and on trial T1 ended its
+       third round with no cell without room (runs/r7.rst). Seen on R6
+       only (runs/r5.rst).
+   * - F11
+     - The last slew repair reads global-route estimates, and detailed
+       routing put 715 um of a 1,539 um scan-in net on met1: 1.18 ns at the
+       estimate, 1.57 ns in sign-off's extraction, the base's one pin over
+       1.5 ns (R5).
+     - medium
+     - A routed touch-up in the final stage (``flow/post_route_repair.tcl``)
+       extracts the routed block with the kit's rules, sizes up the driver
+       of each net within 10% of its slew limit or over its load limit, and
+       routes those nets again.
+     - Sign-off electrical of ``shimoni``: no pin over 1.5 ns (trial T1 and
+       run R7).

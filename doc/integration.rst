@@ -24,10 +24,9 @@ revision           use                   sign-off rules
 The production revision is an ECO on the base's routed layout. It adds and
 resizes buffers on nets whose transition exceeds 1.0 ns and on hold paths
 that the higher uncertainty exposes, and moves no other cell by more than
-five sites. On the routed layout of run R5 it changed 1.51% of the
-instances and left no pin over 1.0 ns; sign-off with the release bars passed
-(run E3). The base leaves one pin at 1.572 ns against its 1.5 ns, a scan-in
-net (run R5, open).
+five sites. On the routed layout of run R7 it changed 1.51% of the
+instances and left no pin over 1.0 ns (run E4). Both revisions pass sign-off
+with the release bars; the base has no pin over its 1.5 ns (run R7).
 
 Outline and pins
 ================
@@ -67,7 +66,7 @@ the east edge, so the chip must run its met5 onto them, or drop vias from met5
 straps of its own that cross them, rather than abut at the edge. The block
 routes signals on met1 to met4 only, and met5 carries nothing but the straps.
 
-The static drop was 0.055% in run R5 with every met5 strap fed. That is a lower bound,
+The static drop was 0.055% in run R7 with every met5 strap fed. That is a lower bound,
 because the real drop depends on how the chip's grid feeds the straps. The
 specification allows 2% on each rail.
 
@@ -83,18 +82,18 @@ clock pin, are:
 =========================  ===============  ===============  ===============  ===============
 run                        ``clk`` at ss    ``clk`` at ff    ``apb_clk`` ss   ``apb_clk`` ff
 =========================  ===============  ===============  ===============  ===============
-R5, ``shimoni``            3.004 - 3.515    1.167 - 1.311    1.819 - 2.264    0.692 - 0.866
-E3, ``shimoni_eco``        3.005 - 3.528    1.168 - 1.319    1.801 - 2.246    0.686 - 0.860
+R7, ``shimoni``            3.004 - 3.515    1.167 - 1.311    1.819 - 2.265    0.692 - 0.866
+E4, ``shimoni_eco``        3.006 - 3.527    1.168 - 1.318    1.799 - 2.244    0.685 - 0.859
 =========================  ===============  ===============  ===============  ===============
 
 The figures are in ns from the clock pin, over every register and SRAM clock
 pin, from ``scripts/clock_report.py`` with sign-off's extracted parasitics of
-each revision. Skew at ss is 0.511 ns on ``clk`` and 0.445 ns on ``apb_clk``
-in the base, 0.523 and 0.445 ns in the ECO revision; the six SRAM clock pins
-lie between 3.251 and 3.370 ns at ss in the base and between 3.251 and
-3.385 ns in the ECO revision. The specification's budget
-for the insertion delay is 3.5 ns at ss, so both revisions miss it by a few
-tens of picoseconds (15 and 28 ps), on the latest unwrap-memory registers; this stays open.
+each revision. Skew at ss is 0.511 ns on ``clk`` and 0.446 ns on ``apb_clk``
+in the base, 0.522 and 0.445 ns in the ECO revision; the six SRAM clock pins
+lie between 3.251 and 3.370 ns at ss in the base and between 3.252 and
+3.378 ns in the ECO revision. The specification's budget
+for the insertion delay is 3.5 ns at ss, so both revisions miss it by
+15 and 27 ps, on the latest unwrap-memory registers; this stays open.
 The ECO revision keeps every clock-tree cell and its place, so its figures
 follow the base's within the picoseconds that rerouted neighbours add.
 
@@ -155,7 +154,7 @@ chain    clock        flops       ports
 8        ``apb_clk``  127         ``scan_in[8]``, ``scan_out[8]``
 =======  ===========  ==========  ======================================
 
-The chain lengths are from runs R2, R4 and R5 (``scripts/scan_shift.py``).
+The chain lengths are from runs R2, R4, R5 and R7 (``scripts/scan_shift.py``).
 ``scan_in[i]`` enters chain i and ``scan_out[i]`` leaves it. Every chain
 shifts on the rising edge and needs no lockup latch, because no chain mixes
 clocks. The order of the flops is in ``scan_chains.tsv`` beside the database.

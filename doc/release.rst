@@ -1,4 +1,80 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 of Shimoni-SE delivers both revisions of the block ``shimoni``
+from run R7, both signed off: the base revision ``shimoni`` (engineering
+samples) and the production revision ``shimoni_eco``, a hold-and-transition
+ECO on the base's routed layout (run E4). It is tagged ``v1.1`` and
+supersedes release 1.0, whose base was not signed off.
+
+How it was built
+----------------
+
+One ``make signoff`` in a clean clone of commit 993cd9f, on 8 threads, built
+the base from the RTL to the GDS, signed it off, ran the ECO on its routed
+database, signed that off, and ran the project's checks and the hand-off
+views of both revisions (runs/r7.rst). No stage was reused from an earlier
+build. Against release 1.0 the base's final stage has a routed touch-up
+(specification, Routed touch-up), which sized up six drivers and repaired
+release 1.0's one pin over 1.5 ns; the ECO keeps a cell without room after
+its last round instead of stopping. The release commit adds to 993cd9f the
+records and the documents; no input of either database differs from
+993cd9f.
+
+``signoff run --release`` on both configurations, on that build, each with
+its own ``--out``:
+
+::
+
+    SIGNOFF PASS shimoni: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS shimoni_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+With ``--release`` an open item counts as failed; neither configuration has
+one. The record of the figures against ``runs/signoff.csv`` passed on both.
+
+What is delivered
+-----------------
+
+For each revision, built by ``make signoff`` (or ``make views`` and ``make
+views-eco``) under ``build/handoff/shimoni`` and ``build/handoff/shimoni_eco``
+and not kept in the repository: the GDS, an abstract LEF, Liberty timing
+models at ss and ff (one corner a session, from an SDC without
+``set_driving_cell``), the Verilog netlist with and without supply pins,
+SPEF at ss, tt and ff, and the SDC of each mode. ``scripts/check_views.py``
+passed on both inside R7's ``make signoff`` (15 views, 0 problems each). The
+integration notes (doc/integration.rst) describe the pins, supplies, clocks,
+port budgets, resets, test mode and views.
+
+What is signed off
+------------------
+
+=================  =====================================================  =============
+revision           result                                                 run
+=================  =====================================================  =============
+``shimoni``        SIGNOFF PASS; setup +0.161 ns and hold +0.056 ns,      R7
+                   no pin over 1.5 ns
+``shimoni_eco``    SIGNOFF PASS; setup +0.161 ns and hold +0.036 ns       E4
+                   (60 ps uncertainty), no pin over 1.0 ns, 1.51% of the
+                   instances changed, frozen layout intact
+=================  =====================================================  =============
+
+What stays open
+---------------
+
+- Clock insertion delay at ss, the project's clock report: 3.515 ns in the
+  base and 3.527 ns in the production revision, against 3.5 ns (skew 0.511
+  and 0.522 ns, within 0.6 ns), after three tree attempts (runs/c5.rst). It
+  is listed in ``signoff/pending``; ``make signoff`` ends with a failure
+  status because of it.
+
+Timing and power through the SRAMs rest on their typical-only Liberty and
+are estimates; the static drop (0.055%) is a lower bound, since every met5
+strap was fed.
+
 Release 1.0
 ===========
 
@@ -8,7 +84,7 @@ production revision ``shimoni_eco``, a hold-and-transition ECO on the base's
 routed layout (run E3). It is tagged ``v1.0``.
 
 How it was built
-================
+----------------
 
 One ``make signoff`` in a clean clone of commit 8442e0d, on 8 threads, built
 the base from the RTL to the GDS, signed it off, ran the ECO on its routed
@@ -31,7 +107,7 @@ slew row is its failure. Every other check passed on both, the record of the
 figures against ``runs/signoff.csv`` among them.
 
 What is delivered
-=================
+-----------------
 
 For each revision, built by ``make signoff`` (or ``make views`` and ``make
 views-eco``) under ``build/handoff/shimoni`` and ``build/handoff/shimoni_eco``
@@ -44,7 +120,7 @@ integration notes (doc/integration.rst) describe the pins, supplies, clocks,
 port budgets, resets, test mode and views.
 
 What is signed off
-==================
+------------------
 
 =================  =====================================================  =============
 revision           result                                                 run
@@ -58,7 +134,7 @@ revision           result                                                 run
 =================  =====================================================  =============
 
 What stays open
-===============
+---------------
 
 - Base transition: one pin, ``u_stream_input/scale[6]$_DFFE_PP_/SCD``, at
   1.572 ns against 1.5 ns at ss, the first flop of scan chain 6, fed over

@@ -635,6 +635,43 @@ every met5 strap fed, the rail drop over one strap pitch is a few microvolts,
 so the drop is set by how the chip grid feeds the met5 straps. The measured
 figure comes from sign-off's ir check.
 
+Routed touch-up
+---------------
+
+The flow's last repair of slews and loads, after antenna repair at global
+route, reads global-route estimates. A long net that detailed routing puts
+largely on met1 can come out well above its estimate: in R5 the net from the
+``scan_in[6]`` pin buffer (``buf_4``) to the first flop of scan chain 6,
+1,539 um long with 715 um of it on met1, read 1.18 ns at the estimate and
+1.57 ns in sign-off's extraction, the base's only pin over 1.5 ns. The final
+stage therefore opens with a touch-up of the routed database
+(``flow/post_route_repair.tcl``, run as ORFS's ``POST_DENSITY_FILL_TCL``;
+density fill itself is off):
+
+#. Extract the routed block with the kit's OpenRCX rules (max), in an
+   OpenROAD session of its own (``flow/extract.tcl``). Extracted in the same
+   session, the RC segments stopped the later detailed route with DRT-1010.
+#. Time it at ss with the slew limit 10% inside the specification's 1.5 ns
+   (1.35 ns). The margin covers the difference between extractions: on R5's
+   scan-in net the flow platform's own RCX rules read 1.43 ns where the kit's
+   rules and sign-off read 1.57 ns.
+#. Give the driver of each net with a pin over that margin, or over its load
+   limit, a stronger cell of its own function (the smallest at drive 8, or the
+   strongest there is; ``flow/drivers.tcl``, shared with the global-route
+   step). Every other cell is locked, so only the resized cells move; the
+   step stops if any other cell moved.
+#. Route the nets of the resized cells again (incremental global route,
+   detailed route, antenna check with repair rounds), fill, and write the
+   database that the final report and the GDS are made from.
+
+On R5's routed base (trial T1) it resized six drivers, among them the
+``scan_in[6]`` buffer (``buf_4`` to ``buf_8``), in 5.5 minutes on 8 threads.
+Its own extraction afterwards left one net over the margin, the APB read
+data bit 15, whose ``sdfrbp_2`` flop has no stronger cell (1.48 ns, under
+1.5 ns), and sign-off then found no pin over 1.5 ns, with setup and hold
+as before (+0.161 ns at ss, +0.056 ns at ff). The clean build of run R7 made
+the same six changes, and its base passed sign-off (SIGNOFF PASS).
+
 Sizing
 ======
 
@@ -836,3 +873,33 @@ sign-off with ``--release``              --               SIGNOFF PASS
 The before column is the ECO's own timing of the base with sign-off's SPEF
 and the ECO's constraints; the after column is sign-off's. Sign-off's own
 change figure, ``eco_change_pct``, is 1.45% against the goal of 3%.
+
+Results on R7
+-------------
+
+Run E4 is the ECO that ``make signoff`` ran on R7's routed base, the layout
+of release 1.1. The base now carries the routed touch-up (see Routed
+touch-up), which sized up six drivers; the ECO script is unchanged except
+that a cell still without room after the last round keeps what it has
+instead of stopping the stage, a case that E4 did not reach. Timing through
+the SRAMs rests on their typical-only Liberty, so those figures are
+estimates.
+
+=======================================  ===============  ===============
+figure                                   before (base)    after (E4)
+=======================================  ===============  ===============
+setup slack, func, ss                    +0.161 ns        +0.161 ns
+hold slack, ff, 60 ps uncertainty        +0.036 ns        +0.036 ns
+pins over 1.0 ns at ss                   3,271            0
+cells added, resized                     --               568, 630 (1.51%)
+largest move of a resized cell           --               5 sites, 1 row
+held cells (no room within 5 sites)      --               231, 2 at a smaller drive
+hold buffers, share of cell area         0.03%            0.05%
+DRC, LVS, antennas                       clean            clean
+sign-off                                 SIGNOFF PASS     SIGNOFF PASS
+=======================================  ===============  ===============
+
+The before column's timing is the ECO's own, of the base with sign-off's
+SPEF and the ECO's constraints; the after column and both verdicts are
+sign-off's. Sign-off's own change figure, ``eco_change_pct``, is 1.44%
+against the goal of 3%. ``make eco`` took 32 minutes on 8 threads.

@@ -7,73 +7,77 @@ and with the previous sweep, unwraps the phase in time and along range, and
 sends out a 24-bit strain and an 8-bit quality for every bin, 30 cycles later.
 It is one flat sky130hd block, `shimoni`, with six 512x32 SRAMs.
 
-![Routed layout of shimoni, run R5](doc/images/layout.png)
+![Routed layout of shimoni, run R7](doc/images/layout.png)
 
 The north row holds the baseline trace and the even unwrap bank, the south row
 the previous trace and the odd unwrap bank. The logic band between them runs
 from the stream input (west) to the strain output (east). The picture is the
-routed layout of run R5 (`make layout-picture WORK=build/pnr` after `make
+routed layout of run R7 (`make layout-picture WORK=build/pnr` after `make
 signoff`), without the power grid.
 
 ## Status
 
-The production revision `shimoni_eco` is signed off; the base revision
-`shimoni` is not. The base goes to engineering samples, and the production
-revision is a hold-and-transition ECO on the base's routed layout (60 ps
-hold uncertainty, 1.0 ns maximum transition). Both are built and judged by
-one `make signoff`.
+Both revisions are signed off: `signoff run --release` gives SIGNOFF PASS
+for the base `shimoni` and for the production revision `shimoni_eco`. The
+base goes to engineering samples, and the production revision is a
+hold-and-transition ECO on the base's routed layout (60 ps hold
+uncertainty, 1.0 ns maximum transition). Both are built and judged by one
+`make signoff`.
 
-The last sign-off of both is run R5 (commit 8442e0d, `make signoff` in a
-clean clone, every stage built from the RTL). Release 1.0 is built from it
-([release note](doc/release.rst)).
+The last sign-off of both is run R7 (commit 993cd9f, `make signoff` in a
+clean clone, every stage built from the RTL), with the ECO run E4. Release
+1.1 is built from it ([release note](doc/release.rst)).
 
-- Production `shimoni_eco` (run E3): `signoff run --release` gives SIGNOFF
-  PASS, 30 checks passed. Setup +0.159 ns at ss, hold +0.037 ns at ff with
-  60 ps of uncertainty, no pin over 1.0 ns, the frozen layout unchanged,
-  1.51% of the instances changed. The project's checks pass except the
-  clock insertion delay, 3.528 ns against 3.5 ns (open).
-- Base `shimoni` (run R5): SIGNOFF FAIL, 28 checks passed with `--release`,
-  failed electrical on one pin: the first flop of scan chain 6 at 1.572 ns
-  against 1.5 ns, fed over 1,539 um from the buffer at its `scan_in` pin
-  (open). Setup +0.161 ns at ss and hold +0.056 ns at ff are met. The clock
-  insertion delay is 3.515 ns against 3.5 ns (open).
+- Base `shimoni` (run R7): SIGNOFF PASS, 29 checks passed with `--release`
+  (28 inside `make signoff`). Setup +0.161 ns
+  at ss, hold +0.056 ns at ff, no pin over 1.5 ns. R5's one pin over, a
+  scan-in net, is repaired by the routed touch-up of the final stage
+  (specification, Routed touch-up).
+- Production `shimoni_eco` (run E4): SIGNOFF PASS, 30 checks passed with
+  `--release` (29 inside `make signoff`). Setup +0.161 ns at ss,
+  hold +0.036 ns at ff with 60 ps of uncertainty, no pin over 1.0 ns, the
+  frozen layout unchanged, 1.51% of the instances changed.
 
-Each open item, with its cause and its attempts, is in
-[signoff/pending](signoff/pending) and [the R5 record](runs/r5.rst); earlier
-attempts are in [R4](runs/r4.rst), [E2](runs/e2.rst) and [C5 to
-C7](runs/c5.rst). Apart from the clock report's insertion delay, the
-project's checks passed on both revisions (floorplan, hold buffers, idle
-power, four-state reset, scan shift, ECO constraints and changes, views).
+One project check stays open on both revisions: the clock report's
+insertion delay at ss, 3.515 ns in the base and 3.527 ns in the production
+revision against the specification's 3.5 ns (skew 0.511 and 0.522 ns,
+within 0.6 ns). It is listed in [signoff/pending](signoff/pending) with its
+cause, after three recorded tree attempts ([C5 to C7](runs/c5.rst)). Because
+of it `make signoff` ends with a failure status even though both sign-offs
+pass. Every other project check passed on both revisions (floorplan, hold
+buffers, idle power, four-state reset, scan shift, ECO constraints and
+changes, views). The record is [runs/r7.rst](runs/r7.rst); earlier runs are
+in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Each figure names its run; R5 and E3 are from commit 8442e0d. Runs are
+Each figure names its run; R7 and E4 are from commit 993cd9f. Runs are
 described in [runs/](runs/runs.rst). Timing and power through the SRAMs rest
 on their typical-only Liberty, so those figures are estimates.
 
 | target | specification | base `shimoni` | run | production `shimoni_eco` | run |
 |---|---|---|---|---|---|
-| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.161 ns | R5 | +0.159 ns | E3 |
-| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.056 ns at ff, +0.102 ns at tt | R5 | +0.037 ns at ff, +0.081 ns at tt | E3 |
-| shift mode, 40 ns | setup and hold slack >= 0 | +9.199 ns setup at ss, hold as above | R5 | +9.429 ns | E3 |
-| max transition | 1.5 ns base, 1.0 ns ECO | 1 pin over, 1.572 ns, a scan-in net of 1,539 um (open) | R5 | 0 over | E3 |
-| max load | the cells' limits | 0 over | R5 | 0 over | E3 |
-| ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.51% (561 added, 633 resized; 1.45% by sign-off's count), largest move 5 sites and 1 row, no macro or clock-tree cell changed | E3, `scripts/check_eco_changes.py` |
-| clock insertion delay at ss | 3.5 ns | 3.004 - 3.515 ns over every register and SRAM clock pin (open) | R5, `scripts/clock_report.py` | 3.005 - 3.528 ns (open) | E3, `scripts/clock_report.py` |
-| clock skew | 0.6 ns | 0.511 ns at ss, 0.144 ns at ff | R5, `scripts/clock_report.py` | 0.523 ns at ss, 0.151 ns at ff | E3, `scripts/clock_report.py` |
-| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 81.6 ps | R5, sign-off clocks | 0 over, worst 82.1 ps | E3 |
+| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.161 ns | R7 | +0.161 ns | E4 |
+| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.056 ns at ff, +0.102 ns at tt | R7 | +0.036 ns at ff, +0.081 ns at tt | E4 |
+| shift mode, 40 ns | setup and hold slack >= 0 | +9.207 ns setup at ss, hold as above | R7 | +9.461 ns | E4 |
+| max transition | 1.5 ns base, 1.0 ns ECO | 0 over | R7 | 0 over | E4 |
+| max load | the cells' limits | 0 over | R7 | 0 over | E4 |
+| ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.51% (568 added, 630 resized; 1.44% by sign-off's count), largest move 5 sites and 1 row, no macro or clock-tree cell changed | E4, `scripts/check_eco_changes.py` |
+| clock insertion delay at ss | 3.5 ns | 3.004 - 3.515 ns over every register and SRAM clock pin (open) | R7, `scripts/clock_report.py` | 3.006 - 3.527 ns (open) | E4, `scripts/clock_report.py` |
+| clock skew | 0.6 ns | 0.511 ns at ss, 0.144 ns at ff | R7, `scripts/clock_report.py` | 0.522 ns at ss, 0.150 ns at ff | E4, `scripts/clock_report.py` |
+| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 81.5 ps | R7, sign-off clocks | 0 over, worst 82.6 ps | E4 |
 | sustained rate | 1,024 cycles per 1,024-beat sweep | 1,024 | bench, workload | same logic | -- |
 | latency | at most 34 + W/2 = 38 cycles | 30 cycles (26 + W/2) | bench, every run | same logic | -- |
-| cells | about 37,000 (an estimate) | 75,248 synthesised, 79,243 placed | R5 | 79,804 placed | E3 |
+| cells | about 37,000 (an estimate) | 75,248 synthesised, 79,243 placed | R7 | 79,811 placed | E4 |
 | utilisation at the floorplan | 45% | 45.5% (48.3% as placed) | R2 | -- | -- |
-| outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2, R5 | same | -- |
-| flops behind clock gates | at least 90% | 92.7% | R5, `scripts/clock_report.py` | same | -- |
-| idle power | at most 15% of full load | 6.6% for the standard cells (3.034 of 45.755 mW; 3.141 of 57.007 mW with the SRAMs' estimate) | R5, `scripts/idle_power.py` | 6.6% for the standard cells (3.036 of 46.182 mW) | E3, `scripts/idle_power.py` |
-| hold buffers | under 8% of cell area | 0.03% | R5 | 0.05% | E3 |
-| static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R5 | 0.055% | E3 |
-| DRC, LVS, antenna | clean | clean | R5 | clean | E3 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off coverage, in CI | same RTL | -- |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, in CI | same RTL | -- |
+| outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2, R7 | same | -- |
+| flops behind clock gates | at least 90% | 92.7% | R7, `scripts/clock_report.py` | same | -- |
+| idle power | at most 15% of full load | 6.6% for the standard cells (3.034 of 45.760 mW; 3.141 of 57.012 mW with the SRAMs' estimate) | R7, `scripts/idle_power.py` | 6.6% for the standard cells (3.036 of 46.179 mW) | E4, `scripts/idle_power.py` |
+| hold buffers | under 8% of cell area | 0.03% | R7 | 0.05% | E4 |
+| static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R7 | 0.055% | E4 |
+| DRC, LVS, antenna | clean | clean | R7 | clean | E4 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off coverage, in CI and R7 | same RTL | -- |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, in CI and R7 | same RTL | -- |
 
 The outline is 1.70:1 at the core, as derived in the specification (three
 macro columns and their channels fix the width), and 1.68:1 at the die,
@@ -143,9 +147,10 @@ under `build/handoff/shimoni_eco`. Every check runs even when one before it
 fails, and the target fails if any did. For a release, `signoff run
 signoff/shimoni.toml --release` and `signoff run signoff/shimoni_eco.toml
 --release` (each with its own `--out`) apply the release bars to the same
-build, where nothing may be open. In R5, from a clean checkout on
-8 cores, the base took about an hour to its GDS and 20 minutes to sign off,
-and the whole target about two and a half hours.
+build, where nothing may be open. In R7, from a clean checkout on
+8 cores, the base took 65 minutes to its GDS and 14 minutes to sign off,
+and the whole target 2 hours 18 minutes. The target's exit status is
+non-zero while the clock report's insertion delay stays open.
 
 The project needs these tools on the machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys (with its
