@@ -339,9 +339,8 @@ Faults that the plan's readings did not show, found by a test or a run.
        driver of each net over its limit a stronger cell of its own
        function (``swapMaster``), then legalises and routes again.
      - Sign-off electrical (run R5: no diode-loaded net over its limits).
-       One other pin stays over in the base, a scan-in net of 1,539 um
-       (1.572 ns, listed in ``signoff/pending``); the production revision
-       repairs it (run E3).
+       One other pin stayed over in R5's base, a scan-in net of 1,539 um
+       (1.572 ns); the routed touch-up repairs it (F11, run R7).
    * - F8
      - The ``apb_clk`` trunk net from the entry inverter at the channel-B
        mouth to four branch inverters carries 0.47 pF (0.389 pF of wire) on
