@@ -551,7 +551,12 @@ def main():
     parser.add_argument("--spef", type=Path, help="parasitics of the database")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/shimoni_func.sdc")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/idle_power")
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
+    # The gate-level workload run reached 62% of its span in 3600 s on an
+    # 15-core machine that was also running the production ECO
+    # (run R8), so an hour is not enough there; a run that ends on the limit
+    # still fails the check.
+    parser.add_argument("--timeout", type=int, default=3 * 3600,
+                        help="seconds for each tool run")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--idle-window", choices=["idle", "busy"], default="idle",
                         help="bench window that gives the idle figure; busy makes the check fail")
