@@ -395,8 +395,8 @@ Faults that the plan's readings did not show, found by a test or a run.
        specification (Clock insertion budget).
      - Trial C8 at global route: 3.413 ns at ss, skew 0.419 ns
        (runs/c8.rst). Run R8's base with sign-off's parasitics: 3.420 ns,
-       skew 0.532 ns. The production revision on it is not built yet
-       (signoff/pending).
+       skew 0.532 ns; its production revision (E5): 3.396 ns, skew
+       0.516 ns, both with the clock report PASS (runs/e5.rst).
    * - F13
      - The APB read-data flops drive the wire to their output buffers
        themselves, and an ``sdfrbp_2`` has no stronger cell. Bit 15 read
@@ -407,7 +407,8 @@ Faults that the plan's readings did not show, found by a test or a run.
        buffer takes over that wire (``flow/port_buffers.tcl``, 16 outputs
        in C8).
      - Run R8's touch-up: 0 pins within 10% of 1.5 ns after it, where
-       R7 left ``apb_prdata[15]``. R8's sign-off electrical group passed.
+       R7 left ``apb_prdata[15]``. The electrical group passed in R8's
+       sign-off and in E5's (0 pins over 1.0 ns).
    * - F14
      - Antenna diodes go in after the last timing repair. In C8 they took a
        CORDIC path from +0.150 ns after the second repair round to -0.030 ns
@@ -418,4 +419,6 @@ Faults that the plan's readings did not show, found by a test or a run.
        the worst slack does not fall (``flow/post_global_route.tcl``).
      - On C8's and R8's global-route databases: 15 cells, worst slack
        +0.151 ns. R8's base sign-off: SIGNOFF PASS, setup +0.051 ns
-       at ss.
+       at ss; E5: +0.069 ns. The worst path is a CORDIC stage inside
+       ``arith`` (runs/e5.rst), 0.11 ns below R7's +0.161 ns;
+       the cause was not separated between tree and placement.

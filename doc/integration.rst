@@ -24,9 +24,9 @@ revision           use                   sign-off rules
 The production revision is an ECO on the base's routed layout. It adds and
 resizes buffers on nets whose transition exceeds 1.0 ns and on hold paths
 that the higher uncertainty exposes, and moves no other cell by more than
-five sites. On the routed layout of run R7 it changed 1.51% of the
-instances and left no pin over 1.0 ns (run E4). Both revisions pass sign-off
-with the release bars; the base has no pin over its 1.5 ns (run R7).
+five sites. On the routed layout of run R8 it changed 1.52% of the
+instances and left no pin over 1.0 ns (run E5). Both revisions pass sign-off
+with the release bars; the base has no pin over its 1.5 ns (run R8).
 
 Outline and pins
 ================
@@ -35,9 +35,9 @@ The die is 2,212.14 x 1,316.48 um and the core 2,186.38 x 1,286.56 um. The
 north and south rows each hold three SRAMs, and the logic runs west to east in
 the band between them. Signal pins are on met3 on the west and east edges and
 on met2 on the south edge. The positions below are from the abstract LEF of
-release 1.1 (run R7's layout, written again from its commit by
-``flow/views_layout.tcl``), and the table is generated from that LEF by
-``scripts/pin_table.py``. The floorplan fixes each group's edge and channel,
+release 1.2 (run R8's layout, written by its ``make signoff``), and the
+table is generated from that LEF by ``scripts/pin_table.py``; release 1.1's
+LEF gives the same table. The floorplan fixes each group's edge and channel,
 and the pin placer sets the positions along it in each run: against the
 abstract LEF of run R2, the stream inputs moved from y 638 to 871 um, so a
 later layout can differ by that much. Nothing is placed on the north edge.
@@ -70,7 +70,7 @@ the east edge, so the chip must run its met5 onto them, or drop vias from met5
 straps of its own that cross them, rather than abut at the edge. The block
 routes signals on met1 to met4 only, and met5 carries nothing but the straps.
 
-The static drop was 0.055% in run R7 with every met5 strap fed. That is a lower bound,
+The static drop was 0.055% in runs R8 and E5 (and R7) with every met5 strap fed. That is a lower bound,
 because the real drop depends on how the chip's grid feeds the straps. The
 specification allows 2% on each rail.
 
@@ -86,18 +86,20 @@ clock pin, are:
 =========================  ===============  ===============  ===============  ===============
 run                        ``clk`` at ss    ``clk`` at ff    ``apb_clk`` ss   ``apb_clk`` ff
 =========================  ===============  ===============  ===============  ===============
-R7, ``shimoni``            3.004 - 3.515    1.167 - 1.311    1.819 - 2.265    0.692 - 0.866
-E4, ``shimoni_eco``        3.006 - 3.527    1.168 - 1.318    1.799 - 2.244    0.685 - 0.859
+R8, ``shimoni``            2.888 - 3.420    1.113 - 1.289    1.843 - 2.285    0.698 - 0.870
+E5, ``shimoni_eco``        2.879 - 3.396    1.111 - 1.282    1.838 - 2.278    0.697 - 0.870
+R7 (release 1.1)           3.004 - 3.515    1.167 - 1.311    1.819 - 2.265    0.692 - 0.866
+E4 (release 1.1)           3.006 - 3.527    1.168 - 1.318    1.799 - 2.244    0.685 - 0.859
 =========================  ===============  ===============  ===============  ===============
 
 The figures are in ns from the clock pin, over every register and SRAM clock
 pin, from ``scripts/clock_report.py`` with sign-off's extracted parasitics of
-each revision. Skew at ss is 0.511 ns on ``clk`` and 0.446 ns on ``apb_clk``
-in the base, 0.522 and 0.445 ns in the ECO revision; the six SRAM clock pins
-lie between 3.251 and 3.370 ns at ss in the base and between 3.252 and
-3.378 ns in the ECO revision. The specification's budget
-for the insertion delay is 3.5 ns at ss, so both revisions miss it by
-15 and 27 ps, on the latest unwrap-memory registers; this stays open.
+each revision. Skew at ss is 0.532 ns on ``clk`` and 0.442 ns on ``apb_clk``
+in the base of release 1.2, 0.516 and 0.440 ns in its ECO revision; the six
+SRAM clock pins lie between 3.024 and 3.106 ns at ss in the base and between
+3.014 and 3.102 ns in the ECO revision. Both revisions meet the
+specification's 3.5 ns insertion delay at ss, with 80 and 104 ps to spare.
+Release 1.1's revisions missed it by 15 and 27 ps.
 The ECO revision keeps every clock-tree cell and its place, so its figures
 follow the base's within the picoseconds that rerouted neighbours add.
 
@@ -158,7 +160,7 @@ chain    clock        flops       ports
 8        ``apb_clk``  127         ``scan_in[8]``, ``scan_out[8]``
 =======  ===========  ==========  ======================================
 
-The chain lengths are from runs R2, R4, R5 and R7 (``scripts/scan_shift.py``).
+The chain lengths are from runs R2, R4, R5, R7, R8 and E5 (``scripts/scan_shift.py``).
 ``scan_in[i]`` enters chain i and ``scan_out[i]`` leaves it. Every chain
 shifts on the rising edge and needs no lockup latch, because no chain mixes
 clocks. The order of the flops is in ``scan_chains.tsv`` beside the database.

@@ -2,6 +2,96 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 of Shimoni-SE delivers both revisions of the block ``shimoni``
+from runs R8 and E5, both signed off, with every project check passing on
+both: the base revision ``shimoni`` (engineering samples) and the production
+revision ``shimoni_eco``, a hold-and-transition ECO on the base's routed
+layout. Its release commit is the commit that adds this note, and it
+supersedes release 1.1, whose clock insertion delay missed the
+specification's 3.5 ns on both revisions.
+
+How it was built
+----------------
+
+``make signoff`` in a clean clone of commit e1594ce, on 8 threads, built
+the base from the RTL to the GDS, signed it off, and ran its clock report,
+its views and its floorplan, hold-buffer, four-state and scan checks (run
+R8, runs/r8.rst). The end of a working session stopped it in the production
+ECO. By then its idle-power check had timed out at its one-hour limit on a
+loaded machine. Commit 523c060 raises that limit to three hours and changes
+no other input of a stage or check. On R8's build folder, checked out at
+523c060, ``make eco`` built the production revision (run E5), ``make
+signoff-eco`` signed it off and ran its checks and views, and
+``scripts/idle_power.py`` ran on the base (runs/e5.rst). The stamps of
+every base stage held, so no stage was built twice, and nothing in either
+database comes from another build. Against release 1.1 the base has the
+rebuilt clock tree, a buffer beside each far output driver and a setup sizing
+after antenna repair (design review F12 to F14).
+
+This is not one uninterrupted ``make signoff`` ending with exit status 0,
+which is what the release process asks for. On this machine the target takes
+longer than a working session; a clean run of 523c060 (R9) was started and
+did not finish (runs/e5.rst).
+
+``signoff run --release`` on both configurations, on that build, each with
+its own ``--out``:
+
+::
+
+    SIGNOFF PASS shimoni: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS shimoni_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+With ``--release`` an open item counts as failed; neither configuration has
+one. The record of the figures against ``runs/signoff.csv`` passed on both.
+
+What is delivered
+-----------------
+
+For each revision, built under ``build/handoff/shimoni`` and
+``build/handoff/shimoni_eco`` and not kept in the repository: the GDS, an
+abstract LEF, Liberty timing models at ss and ff (one corner a session, from
+an SDC without ``set_driving_cell``), the Verilog netlist with and without
+supply pins, SPEF at ss, tt and ff, and the SDC of each mode.
+``scripts/check_views.py`` passed on both (15 views, 0 problems each; the
+base's inside R8's ``make signoff``, the revision's inside ``make
+signoff-eco``). The pin positions of the abstract LEF are those of release
+1.1 (doc/integration.rst).
+
+What is signed off
+------------------
+
+=================  =====================================================  =============
+revision           result                                                 run
+=================  =====================================================  =============
+``shimoni``        SIGNOFF PASS; setup +0.051 ns and hold +0.026 ns,      R8
+                   no pin over 1.5 ns; clock insertion 3.420 ns at ss
+``shimoni_eco``    SIGNOFF PASS; setup +0.069 ns and hold +0.041 ns       E5
+                   (60 ps uncertainty), no pin over 1.0 ns, 1.52% of the
+                   instances changed, frozen layout intact; clock
+                   insertion 3.396 ns at ss
+=================  =====================================================  =============
+
+Project checks on both revisions: clock report (insertion, skew, gated
+flops), hold buffers, idle power, four-state reset, scan shift and views;
+on the base also the floorplan check, and on the revision the ECO
+constraints and changes. All passed.
+
+What stays open
+---------------
+
+- One uninterrupted ``make signoff`` from an empty build folder to exit
+  status 0 has not been run for this release (above).
+- Setup at ss is +0.051 ns in the base, against +0.161 ns in release 1.1;
+  the worst path is a CORDIC stage inside the ``arith`` section. Hold at ff
+  is +0.026 ns, on a scan link between sections (runs/e5.rst).
+
+Timing and power through the SRAMs rest on their typical-only Liberty and
+are estimates; the static drop (0.055%) is a lower bound, since every met5
+strap was fed.
+
 Release 1.1
 ===========
 

@@ -632,8 +632,11 @@ and R7 read 3.583 ns at global route and 3.515 ns with sign-off's extraction,
 and the rebuilt tree read 3.413 ns at global route (C8) and 3.420 ns routed
 (R8's base, with sign-off's extraction). The routing allowance is therefore set
 at 0 and the 0.10 ns left to the specification's
-3.5 ns covers the production ECO (12 ps in E3 and E4) with more than 50 ps
-to spare. That also leaves about 0.45 ns of skew against its 0.6 ns. A second
+3.5 ns covers the production ECO (12 ps later than its base in E3 and E4,
+24 ps earlier in E5, at 3.396 ns) with more than 50 ps to spare. That
+also leaves about 0.45 ns of skew against its 0.6 ns; routed, the earliest
+sinks came in 0.1 ns earlier than at global route, and the skew read
+0.532 ns in R8 and 0.516 ns in E5. A second
 gate level would not fit, which is why gating is done at the root. At tt a
 leaf of 16 pins within 70 um gives a clock-pin slew
 under 100 ps, against sign-off's 150 ps.
@@ -919,3 +922,34 @@ The before column's timing is the ECO's own, of the base with sign-off's
 SPEF and the ECO's constraints; the after column and both verdicts are
 sign-off's. Sign-off's own change figure, ``eco_change_pct``, is 1.44%
 against the goal of 3%. ``make eco`` took 32 minutes on 8 threads.
+
+Results on R8
+-------------
+
+Run E5 is the ECO on R8's routed base, the layout of release 1.2, with the
+rebuilt clock tree, the buffers beside far output drivers and the setup
+sizing after antennas (design review F12 to F14). The ECO script is the one
+of E4.
+
+=======================================  ===============  ===============
+figure                                   before (base)    after (E5)
+=======================================  ===============  ===============
+setup slack, func, ss                    +0.051 ns        +0.069 ns
+hold slack, ff, 60 ps uncertainty        +0.005 ns        +0.041 ns
+pins over 1.0 ns at ss                   2,909            0
+cells added, resized                     --               575, 630 (1.52%)
+largest move of a resized cell           --               5 sites, 1 row
+held cells (no room within 5 sites)      --               223, 2 at a smaller drive
+hold buffers, share of cell area         0.02%            0.03%
+clk insertion at ss, latest sink         3.420 ns         3.396 ns
+DRC, LVS, antennas                       clean            clean
+sign-off                                 SIGNOFF PASS     SIGNOFF PASS
+=======================================  ===============  ===============
+
+The before column's timing is the ECO's own, of the base with sign-off's
+SPEF and the ECO's constraints, and its insertion delay is the clock
+report's on sign-off's SPEF; the after column and both verdicts are
+sign-off's, with the clock report on the revision's SPEF. Sign-off's own
+change figure, ``eco_change_pct``, is 1.42% against the goal of 3%. ``make
+eco`` took 61 minutes on 8 threads on a machine that routed about 3.5 times
+slower than R7's (runs/e5.rst).

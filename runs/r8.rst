@@ -136,8 +136,16 @@ Those that had finished (``build/signoff/full.checks.log``)::
     four_state: PASS 698 samples known through and after reset, ID read ok (34 s)
     scan_shift: PASS 1232 bits through 9 chains (152 s)
 
-The idle-power check, the make's own clock report and the views were still
-running, and the production ECO had just started.
+The make's own clock report (the lines under Clock tree, with sign-off's
+parasitics) passed, and the views passed (``views PASS: 15 views, 0
+problems``). The idle-power check failed::
+
+    idle_power: FAIL vvp timed out after 3600 s, see .../checks/idle_power/simulate.log (3631 s)
+
+Its gate-level workload run had reached 161.6 us of the 246.6 us it runs,
+on a machine that was then also running the production ECO and a CI run.
+The check was run again with a three-hour limit (runs/e5.rst). The
+production ECO was stopped by the end of the working session.
 
 Timing
 ======
@@ -166,6 +174,7 @@ and E4 is not measured here.
 What is open
 ============
 
-Everything after the base's sign-off in ``make signoff``: the project's checks, the production ECO and its clock report,
-the views and the release verdicts. The release 1.2 build has to be run
-again from a clean checkout.
+Everything after the base's sign-off in ``make signoff`` was open when this
+record was written: the idle-power check (which had timed out), the
+production ECO and its clock report, and the release verdicts. They were
+run later on this build folder (E5 and the base's idle power, runs/e5.rst).

@@ -27,18 +27,18 @@ shimoni_eco,bench_idle_start_ns,174932
 shimoni_eco,bench_latency_cycles,30
 shimoni_eco,bench_sweep_cycles,1024
 shimoni_eco,bench_window_bins,8
-shimoni_eco,cell_area_um2,518998
+shimoni_eco,cell_area_um2,518650
 shimoni_eco,core_area_um2,2.81291e+06
 shimoni_eco,die_area_um2,2.91224e+06
-shimoni_eco,eco_change_pct,1.44396
+shimoni_eco,eco_change_pct,1.41926
 shimoni_eco,excepted_endpoints,196
 shimoni_eco,exceptions,19
-shimoni_eco,hold_slack_ns,0.036257
+shimoni_eco,hold_slack_ns,0.040533
 shimoni_eco,latency_beyond_half_window,26
 shimoni_eco,max_delays_ns,12.2
 shimoni_eco,period_ns,12.207
-shimoni_eco,power_mw,103.016
-shimoni_eco,setup_slack_ns,0.160616
+shimoni_eco,power_mw,102.799
+shimoni_eco,setup_slack_ns,0.068893
 shimoni_eco,synth_cells,75248
 shimoni_eco,timed_endpoints,23786
-shimoni_eco,wire_length_um,2.21482e+06
+shimoni_eco,wire_length_um,2.21419e+06

@@ -7,90 +7,79 @@ and with the previous sweep, unwraps the phase in time and along range, and
 sends out a 24-bit strain and an 8-bit quality for every bin, 30 cycles later.
 It is one flat sky130hd block, `shimoni`, with six 512x32 SRAMs.
 
-![Routed layout of shimoni, run R7](doc/images/layout.png)
+![Routed layout of shimoni, run R8](doc/images/layout.png)
 
 The north row holds the baseline trace and the even unwrap bank, the south row
 the previous trace and the odd unwrap bank. The logic band between them runs
 from the stream input (west) to the strain output (east). The picture is the
-routed layout of run R7 (`make layout-picture WORK=build/pnr` after `make
-signoff`), without the power grid.
+routed layout of run R8 (`make layout-picture WORK=build/pnr` on R8's build),
+without the power grid.
 
 ## Status
 
-Both revisions are signed off: `signoff run --release` gives SIGNOFF PASS
-for the base `shimoni` and for the production revision `shimoni_eco`. The
-base goes to engineering samples, and the production revision is a
-hold-and-transition ECO on the base's routed layout (60 ps hold
-uncertainty, 1.0 ns maximum transition). Both are built and judged by one
-`make signoff`.
+Both revisions are signed off, and every project check passes on both:
+`signoff run --release` gives SIGNOFF PASS for the base `shimoni` and for
+the production revision `shimoni_eco`. The base goes to engineering
+samples, and the production revision is a hold-and-transition ECO on the
+base's routed layout (60 ps hold uncertainty, 1.0 ns maximum transition).
+Release 1.2 is built from runs R8 and E5 ([release note](doc/release.rst)).
 
-The last sign-off of both is run R7 (commit 993cd9f, `make signoff` in a
-clean clone, every stage built from the RTL), with the ECO run E4. Release
-1.1 is built from it ([release note](doc/release.rst)).
+- Base `shimoni` (run R8, `make signoff` in a clean clone of commit
+  e1594ce): SIGNOFF PASS, 29 checks passed with `--release` (28 inside `make
+  signoff`). Setup +0.051 ns at ss, hold +0.026 ns at ff, no pin over
+  1.5 ns. Clock insertion 2.888 - 3.420 ns at ss, skew 0.532 ns.
+- Production `shimoni_eco` (run E5, on R8's build): SIGNOFF PASS, 30
+  checks passed with `--release` (29 inside `make signoff-eco`). Setup
+  +0.069 ns at ss, hold +0.041 ns at ff with 60 ps of uncertainty, no pin
+  over 1.0 ns, the frozen layout unchanged, 1.52% of the instances changed.
+  Clock insertion 2.879 - 3.396 ns at ss, skew 0.516 ns.
 
-- Base `shimoni` (run R7): SIGNOFF PASS, 29 checks passed with `--release`
-  (28 inside `make signoff`). Setup +0.161 ns
-  at ss, hold +0.056 ns at ff, no pin over 1.5 ns. R5's one pin over, a
-  scan-in net, is repaired by the routed touch-up of the final stage
-  (specification, Routed touch-up).
-- Production `shimoni_eco` (run E4): SIGNOFF PASS, 30 checks passed with
-  `--release` (29 inside `make signoff`). Setup +0.161 ns at ss,
-  hold +0.036 ns at ff with 60 ps of uncertainty, no pin over 1.0 ns, the
-  frozen layout unchanged, 1.51% of the instances changed.
+The clock insertion delay, open in release 1.1 at 3.515 and 3.527 ns, is
+met on both revisions by the rebuilt clock tree ([C8](runs/c8.rst), design
+review F12 to F14), and has left [signoff/pending](signoff/pending).
 
-One project check stays open on both revisions: the clock report's
-insertion delay at ss, 3.515 ns in the base and 3.527 ns in the production
-revision against the specification's 3.5 ns (skew 0.511 and 0.522 ns,
-within 0.6 ns). It is listed in [signoff/pending](signoff/pending) with its
-cause, after three recorded tree attempts ([C5 to C7](runs/c5.rst)). Because
-of it `make signoff` ends with a failure status even though both sign-offs
-pass. Every other project check passed on both revisions (floorplan, hold
-buffers, idle power, four-state reset, scan shift, ECO constraints and
-changes, views). The record is [runs/r7.rst](runs/r7.rst); earlier runs are
-in [runs/](runs/runs.rst).
-
-### Since release 1.1
-
-Main has a rebuilt clock tree, a buffer beside each driver far from its
-output buffer, and a setup sizing after antenna repair at global route
-([C8](runs/c8.rst), design review F12 to F14). These are not released yet. Run R8, `make signoff` of commit e1594ce, gave SIGNOFF PASS
-for the base `shimoni` (28 checks passed; setup +0.051 ns at ss, hold
-+0.026 ns at ff), but the production ECO and the steps after it had not run
-when this was landed ([runs/r8.rst](runs/r8.rst)). With sign-off's parasitics the clock report passes on the
-new base (insertion 2.888 - 3.420 ns at ss, skew 0.532 ns). The production
-revision has not been built on it, so `clock_insertion` stays in
-[signoff/pending](signoff/pending). The figures in the table below stay
-those of release 1.1 until a `make signoff` of main completes.
+One thing is not yet shown: a single `make signoff` run from an empty build
+folder to exit status 0. R8's `make signoff` built and signed off the base
+and was then cut off in the ECO by the end of a working session; its idle-power
+check had also timed out at its one-hour limit on a loaded machine. The rest
+of the build (the ECO, its sign-off and checks, and the base's idle-power
+check with a three-hour limit, commit 523c060) ran by their own make targets
+and scripts on R8's build folder, whose stamps held, so no stage was built
+twice ([runs/e5.rst](runs/e5.rst)). On this machine the whole target takes
+longer than a working session (detailed routing 2 hours, the ECO an hour,
+each idle-power run over an hour). A clean `make signoff` of commit 523c060
+(R9) was started and reproduced R8 line for line as far as it had got when this was written (through detailed routing).
 
 ## Targets and results
 
-Each figure names its run; R7 and E4 are from commit 993cd9f. Runs are
-described in [runs/](runs/runs.rst). Timing and power through the SRAMs rest
-on their typical-only Liberty, so those figures are estimates.
+Each figure names its run; R8 is `make signoff` of commit e1594ce and E5 the
+production ECO on its build (commit 523c060, with the same flow inputs).
+Runs are described in [runs/](runs/runs.rst). Timing and power through the
+SRAMs rest on their typical-only Liberty, so those figures are estimates.
 
 | target | specification | base `shimoni` | run | production `shimoni_eco` | run |
 |---|---|---|---|---|---|
-| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.161 ns | R7 | +0.161 ns | E4 |
-| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.056 ns at ff, +0.102 ns at tt | R7 | +0.036 ns at ff, +0.081 ns at tt | E4 |
-| shift mode, 40 ns | setup and hold slack >= 0 | +9.207 ns setup at ss, hold as above | R7 | +9.461 ns | E4 |
-| max transition | 1.5 ns base, 1.0 ns ECO | 0 over | R7 | 0 over | E4 |
-| max load | the cells' limits | 0 over | R7 | 0 over | E4 |
-| ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.51% (568 added, 630 resized; 1.44% by sign-off's count), largest move 5 sites and 1 row, no macro or clock-tree cell changed | E4, `scripts/check_eco_changes.py` |
-| clock insertion delay at ss | 3.5 ns | 3.004 - 3.515 ns over every register and SRAM clock pin (open) | R7, `scripts/clock_report.py` | 3.006 - 3.527 ns (open) | E4, `scripts/clock_report.py` |
-| clock skew | 0.6 ns | 0.511 ns at ss, 0.144 ns at ff | R7, `scripts/clock_report.py` | 0.522 ns at ss, 0.150 ns at ff | E4, `scripts/clock_report.py` |
-| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 81.5 ps | R7, sign-off clocks | 0 over, worst 82.6 ps | E4 |
+| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.051 ns | R8 | +0.069 ns | E5 |
+| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.026 ns at ff, +0.068 ns at tt | R8 | +0.041 ns at ff, +0.128 ns at tt | E5 |
+| shift mode, 40 ns | setup and hold slack >= 0 | +9.216 ns setup at ss, hold as above | R8 | +9.421 ns | E5 |
+| max transition | 1.5 ns base, 1.0 ns ECO | 0 over | R8 | 0 over | E5 |
+| max load | the cells' limits | 0 over | R8 | 0 over | E5 |
+| ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.52% (575 added, 630 resized; 1.42% by sign-off's count), largest move 5 sites and 1 row, no macro or clock-tree cell changed | E5, `scripts/check_eco_changes.py` |
+| clock insertion delay at ss | 3.5 ns | 2.888 - 3.420 ns over every register and SRAM clock pin | R8, `scripts/clock_report.py` | 2.879 - 3.396 ns | E5, `scripts/clock_report.py` |
+| clock skew | 0.6 ns | 0.532 ns at ss, 0.176 ns at ff | R8, `scripts/clock_report.py` | 0.516 ns at ss, 0.170 ns at ff | E5, `scripts/clock_report.py` |
+| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 81.0 ps | R8, sign-off clocks | 0 over, worst 81.2 ps | E5 |
 | sustained rate | 1,024 cycles per 1,024-beat sweep | 1,024 | bench, workload | same logic | -- |
 | latency | at most 34 + W/2 = 38 cycles | 30 cycles (26 + W/2) | bench, every run | same logic | -- |
-| cells | about 37,000 (an estimate) | 75,248 synthesised, 79,243 placed | R7 | 79,811 placed | E4 |
+| cells | about 37,000 (an estimate) | 75,248 synthesised, 79,115 placed | R8 | 79,690 placed | E5 |
 | utilisation at the floorplan | 45% | 45.5% (48.3% as placed) | R2 | -- | -- |
-| outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2, R7 | same | -- |
-| flops behind clock gates | at least 90% | 92.7% | R7, `scripts/clock_report.py` | same | -- |
-| idle power | at most 15% of full load | 6.6% for the standard cells (3.034 of 45.760 mW; 3.141 of 57.012 mW with the SRAMs' estimate) | R7, `scripts/idle_power.py` | 6.6% for the standard cells (3.036 of 46.179 mW) | E4, `scripts/idle_power.py` |
-| hold buffers | under 8% of cell area | 0.03% | R7 | 0.05% | E4 |
-| static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R7 | 0.055% | E4 |
-| DRC, LVS, antenna | clean | clean | R7 | clean | E4 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off coverage, in CI and R7 | same RTL | -- |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, in CI and R7 | same RTL | -- |
+| outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2, R8 | same | -- |
+| flops behind clock gates | at least 90% | 92.7% | R8, `scripts/clock_report.py` | same | -- |
+| idle power | at most 15% of full load | 6.5% for the standard cells (2.984 of 45.671 mW; 3.091 of 56.923 mW with the SRAMs' estimate) | R8's build, `scripts/idle_power.py` | 6.5% for the standard cells (2.985 of 46.074 mW) | E5, `scripts/idle_power.py` |
+| hold buffers | under 8% of cell area | 0.02% | R8 | 0.03% | E5 |
+| static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R8 | 0.055% | E5 |
+| DRC, LVS, antenna | clean | clean | R8 | clean | E5 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off coverage, in CI and R8 | same RTL | -- |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, in CI and R8 | same RTL | -- |
 
 The outline is 1.70:1 at the core, as derived in the specification (three
 macro columns and their channels fix the width), and 1.68:1 at the die,
@@ -162,8 +151,13 @@ signoff/shimoni.toml --release` and `signoff run signoff/shimoni_eco.toml
 --release` (each with its own `--out`) apply the release bars to the same
 build, where nothing may be open. In R7, from a clean checkout on
 8 cores, the base took 65 minutes to its GDS and 14 minutes to sign off,
-and the whole target 2 hours 18 minutes. The target's exit status is
-non-zero while the clock report's insertion delay stays open.
+and the whole target 2 hours 18 minutes. On the slower machine of R8 and
+E5 the base took 3 hours 8 minutes to its GDS (detailed routing 2 hours
+10 minutes) and 34 minutes to sign off, the ECO 61 minutes and its sign-off
+44, and each idle-power run over an hour; the whole target was not run end
+to end there. When a run is cut off, `make signoff` again in the same
+folder builds no stage whose inputs are unchanged, but it signs off the
+base again, which writes new SPEF and so also runs the ECO again.
 
 The project needs these tools on the machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys (with its
