@@ -9,7 +9,7 @@ Release 1.2 of Shimoni-SE delivers both revisions of the block ``shimoni``
 from runs R8 and E5, both signed off, with every project check passing on
 both: the base revision ``shimoni`` (engineering samples) and the production
 revision ``shimoni_eco``, a hold-and-transition ECO on the base's routed
-layout. Its release commit is the commit that adds this note, and it
+layout. Its release commit is a86d52d, which added this note, and it
 supersedes release 1.1, whose clock insertion delay missed the
 specification's 3.5 ns on both revisions.
 

@@ -14,10 +14,14 @@ ECO_THREADS ?= $(NUM_CORES)
 
 .PHONY: eco
 
+# Sign-off writes its SPEF again at every run, with the time in the *DATE
+# line of the header. That line is left out of the stamp, so that a make
+# signoff started again on a build whose base is unchanged keeps its ECO.
 eco:
 	$(STAMP) $(ECO_WORK)/stamps/eco \
-	  --in $(FINAL_ODB) $(ECO_SPEF) eco/eco.tcl $(ECO_SDC) $(SDC) \
+	  --in $(FINAL_ODB) eco/eco.tcl $(ECO_SDC) $(SDC) \
 	    $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	  --lines '^(?!\*DATE )' $(ECO_SPEF) \
 	  --value "$(TOOLS)" \
 	  --out $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def \
 	  -- sh -c 'mkdir -p $(ECO_LOGS) && ECO_BASE=$(FINAL_ODB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \

@@ -22,7 +22,8 @@ Both revisions are signed off, and every project check passes on both:
 the production revision `shimoni_eco`. The base goes to engineering
 samples, and the production revision is a hold-and-transition ECO on the
 base's routed layout (60 ps hold uncertainty, 1.0 ns maximum transition).
-Release 1.2 is built from runs R8 and E5 ([release note](doc/release.rst)).
+Release 1.2 is commit a86d52d, built from runs R8 and E5 ([release
+note](doc/release.rst)).
 
 - Base `shimoni` (run R8, `make signoff` in a clean clone of commit
   e1594ce): SIGNOFF PASS, 29 checks passed with `--release` (28 inside `make
@@ -156,8 +157,10 @@ E5 the base took 3 hours 8 minutes to its GDS (detailed routing 2 hours
 10 minutes) and 34 minutes to sign off, the ECO 61 minutes and its sign-off
 44, and each idle-power run over an hour; the whole target was not run end
 to end there. When a run is cut off, `make signoff` again in the same
-folder builds no stage whose inputs are unchanged, but it signs off the
-base again, which writes new SPEF and so also runs the ECO again.
+folder builds no stage whose inputs are unchanged. It signs off both
+revisions again and runs their checks, but it keeps a finished ECO, whose
+stamp leaves out the date line of sign-off's SPEF (two sign-off runs of
+R8's base wrote SPEF that differ in that line only).
 
 The project needs these tools on the machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys (with its
