@@ -103,7 +103,8 @@ Plan review
      - One gate level at the root, clock entry in the channel nearer the
        centre, a trunk of large buffers on met3 and met4.
      - The project's skew and insertion script after the clock tree (C5 to
-       C7 and R3 at global route; R3's sign-off figure is open).
+       C7 and R3 at global route). With sign-off's parasitics the tree met
+       3.5 ns first in R8 and E5 (3.420 and 3.396 ns, finding F12).
    * - R11
      - In shift mode the draft limits gave ``apb_clk`` 0.37 ns of setup
        uncertainty, under the requirement's 0.6 ns.

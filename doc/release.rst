@@ -33,8 +33,10 @@ after antenna repair (design review F12 to F14).
 
 This is not one uninterrupted ``make signoff`` ending with exit status 0,
 which is what the release process asks for. On this machine the target takes
-longer than a working session; a clean run of 523c060 (R9) was started and
-did not finish (runs/e5.rst).
+longer than a working session. A clean run of 523c060 (R9) was started; it
+built a base identical to R8's (the same routed DEF and netlist, the same
+sign-off verdict and figures) and had not finished its ECO when this note
+was last updated (runs/e5.rst).
 
 ``signoff run --release`` on both configurations, on that build, each with
 its own ``--out``:

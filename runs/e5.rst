@@ -210,5 +210,26 @@ repeat R8's as far as they go:
 * the detailed route gave the same violation count at every iteration down
   to 0 (``DRT-0199`` lines, compared as far as R9 had gone).
 
-When this record was written R9 had finished its detailed route and was in
-its antenna rounds; the rest of its figures are not in this record.
+* the routed touch-up and the rest of the final stage gave the same flow
+  lines (``FLW-09xx`` in ``6_1_fill.log``), the same nine drivers resized;
+* R9's ``6_final.def`` and ``6_final.v`` are identical to R8's, line for
+  line (the GDS files differ in their bytes, which hold the time of
+  writing; they were not compared shape by shape).
+
+So the base of release 1.2 is the base that a clean ``make signoff`` of
+523c060 builds, and E5 ran on that database, with sign-off SPEF that
+differs from a new sign-off run's only in its date line, on the 8 threads
+that ``make signoff`` uses.
+
+R9's base sign-off (``signoff run signoff/shimoni.toml -D work=pnr -j 8
+--record`` inside its ``make signoff``) gave the same verdict and figures as
+R8's::
+
+    SIGNOFF PASS shimoni: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=5.1035e+05 wire_length_um=2.2116e+06 power_mw=102.42 period_ns=12.207 setup_slack_ns=0.050961 hold_slack_ns=0.025461 ...
+
+Its ``--record`` left ``runs/signoff.csv`` unchanged, and its clock report
+read the same line as R8's (``ss clk 3876 2.888 3.420 0.532``). R9 then went
+on to its own copy of the production ECO, its idle-power check and its
+views, which were still running when the work was landed; they are not in
+this record, and the landing stop ends them.

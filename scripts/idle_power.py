@@ -551,10 +551,10 @@ def main():
     parser.add_argument("--spef", type=Path, help="parasitics of the database")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/shimoni_func.sdc")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/idle_power")
-    # The gate-level workload run reached 62% of its span in 3600 s on an
-    # 15-core machine that was also running the production ECO
-    # (run R8), so an hour is not enough there; a run that ends on the limit
-    # still fails the check.
+    # The gate-level workload run reached 62% of its span in 3600 s on a
+    # 15-core machine that was also running the production ECO (run R8),
+    # and took 74 to 79 minutes there beside a sign-off run (E5), so an hour
+    # is not enough; a run that ends on the limit still fails the check.
     parser.add_argument("--timeout", type=int, default=3 * 3600,
                         help="seconds for each tool run")
     parser.add_argument("--threads", type=int, default=4)

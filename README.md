@@ -49,7 +49,9 @@ and scripts on R8's build folder, whose stamps held, so no stage was built
 twice ([runs/e5.rst](runs/e5.rst)). On this machine the whole target takes
 longer than a working session (detailed routing 2 hours, the ECO an hour,
 each idle-power run over an hour). A clean `make signoff` of commit 523c060
-(R9) was started and reproduced R8 line for line as far as it had got when this was written (through detailed routing).
+(R9) was started and built the same base as R8 (identical routed DEF and
+netlist, the same sign-off verdict and figures); it had not reached the end
+of its ECO when this was written.
 
 ## Targets and results
 
