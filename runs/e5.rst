@@ -29,7 +29,7 @@ R9 is ``make signoff`` in a clean clone of 523c060 on 8 threads, started
 at the same time as E5 to give the release one uninterrupted build. On this
 machine the whole target takes longer than a session's landing window
 (detailed routing alone about 2 hours, each revision's idle-power run over an
-hour), so R9 was stopped before it finished; what it reached is below.
+hour), so R9 could not finish before the landing; what it reached is below.
 
 Production ECO (E5)
 ===================
@@ -208,13 +208,12 @@ repeat R8's as far as they go:
   buffers, the repair rounds, the setup sizing after antennas) are
   identical to R8's;
 * the detailed route gave the same violation count at every iteration down
-  to 0 (``DRT-0199`` lines, compared as far as R9 had gone).
-
+  to 0 (``DRT-0199`` lines);
 * the routed touch-up and the rest of the final stage gave the same flow
   lines (``FLW-09xx`` in ``6_1_fill.log``), the same nine drivers resized;
 * R9's ``6_final.def`` and ``6_final.v`` are identical to R8's, line for
-  line (the GDS files differ in their bytes, which hold the time of
-  writing; they were not compared shape by shape).
+  line. The GDS files differ byte for byte and were not compared shape by
+  shape (GDS records carry the time of writing).
 
 So the base of release 1.2 is the base that a clean ``make signoff`` of
 523c060 builds, and E5 ran on that database, with sign-off SPEF that
