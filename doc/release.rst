@@ -31,12 +31,20 @@ database comes from another build. Against release 1.1 the base has the
 rebuilt clock tree, a buffer beside each far output driver and a setup sizing
 after antenna repair (design review F12 to F14).
 
-This is not one uninterrupted ``make signoff`` ending with exit status 0,
-which is what the release process asks for. On this machine the target takes
-longer than a working session. A clean run of 523c060 (R9) was started; it
-built a base identical to R8's (the same routed DEF and netlist, the same
-sign-off verdict and figures) and had not finished its ECO when this note
-was last updated (runs/e5.rst).
+``make signoff`` exits 0 in run R9: a clean clone of commit 523c060 in an
+empty build folder, on 8 threads. The end of a working session stopped its
+first invocation in the ECO, after the base was built and signed off. In the
+same folder at commit 4f2d728, ``make signoff`` again rebuilt no base stage
+(every stamp held), ran the ECO once, signed off both revisions, passed every
+project check on both, and exited 0. Between a86d52d and 4f2d728 the only
+changes to files that a stage or check reads are the ECO stamp's rule in
+``eco/eco.mk`` (it leaves out the date line of sign-off's SPEF) and a comment
+in ``scripts/idle_power.py``. R9's base and ECO layouts are identical to
+R8's and E5's (routed DEF and netlist, line for line), and its two sign-offs
+gave the same verdicts and figures (runs/e5.rst). So the release's layouts
+are what ``make signoff`` builds from an empty folder. It was not a single
+uninterrupted invocation: on this machine the target takes longer than a
+working session.
 
 ``signoff run --release`` on both configurations, on that build, each with
 its own ``--out``:
@@ -48,6 +56,9 @@ its own ``--out``:
 
 With ``--release`` an open item counts as failed; neither configuration has
 one. The record of the figures against ``runs/signoff.csv`` passed on both.
+The same two runs on R9's build, after its ``make signoff`` (6 threads
+each), gave the same two verdict lines, and their record of the figures
+passed too.
 
 What is delivered
 -----------------
@@ -84,8 +95,9 @@ constraints and changes. All passed.
 What stays open
 ---------------
 
-- One uninterrupted ``make signoff`` from an empty build folder to exit
-  status 0 has not been run for this release (above).
+- ``make signoff`` reached exit status 0 from an empty build folder in two
+  invocations (R9, above); a single uninterrupted invocation has not been
+  run on this machine.
 - Setup at ss is +0.051 ns in the base, against +0.161 ns in release 1.1;
   the worst path is a CORDIC stage inside the ``arith`` section. Hold at ff
   is +0.026 ns, on a scan link between sections (runs/e5.rst).

@@ -4,7 +4,7 @@ E5 and R9: the production ECO on R8's base, release 1.2
 
 R8 (runs/r8.rst) is ``make signoff`` in a clean clone of commit e1594ce on 8
 threads. It built the base from the RTL to the GDS, signed it off, and ran
-the base's clock report, views and simulation checks. The landing stop ended
+the base's clock report, views and simulation checks. The end of a working session stopped
 it in the production ECO. One of its checks had failed by then: the
 idle-power check stopped its gate-level workload run at the one-hour limit,
 62% of the way through the run's span, on a machine that was also running
@@ -26,10 +26,13 @@ documents. In R8's build folder, checked out at 523c060:
 * ``make layout-picture WORK=build/pnr`` (doc/images/layout.png).
 
 R9 is ``make signoff`` in a clean clone of 523c060 on 8 threads, started
-at the same time as E5 to give the release one uninterrupted build. On this
-machine the whole target takes longer than a session's landing window
-(detailed routing alone about 2 hours, each revision's idle-power run over an
-hour), so R9 could not finish before the landing; what it reached is below.
+at the same time as E5 to give the release one build from an empty folder.
+On this machine the whole target takes longer than a working session
+(detailed routing alone about 2 hours, each revision's idle-power run
+over an hour). The first invocation built and signed off the base and was
+stopped in the ECO at the end of a working session; the second, in the same folder at
+commit 4f2d728, built nothing of the base again and exited 0. Both are
+below.
 
 Production ECO (E5)
 ===================
@@ -228,7 +231,64 @@ R8's::
     figures: ... cell_area_um2=5.1035e+05 wire_length_um=2.2116e+06 power_mw=102.42 period_ns=12.207 setup_slack_ns=0.050961 hold_slack_ns=0.025461 ...
 
 Its ``--record`` left ``runs/signoff.csv`` unchanged, and its clock report
-read the same line as R8's (``ss clk 3876 2.888 3.420 0.532``). R9 then went
-on to its own copy of the production ECO, its idle-power check and its
-views, which were still running when the work was landed; they are not in
-this record, and the landing stop ends them.
+read the same line as R8's (``ss clk 3876 2.888 3.420 0.532``). The end of
+the working session then stopped that first invocation in its production
+ECO.
+
+R9, second invocation: ``make signoff`` to exit 0
+-------------------------------------------------
+
+In the same clone and build folder, ``git pull`` to commit 4f2d728 and
+``make signoff`` again (8 threads, 08:57 to 12:19, 3 hours 22 minutes). The
+files that a stage or check reads are the same at 523c060 and 4f2d728 but
+for ``eco/eco.mk``, whose ECO stamp leaves out the ``*DATE`` line of
+sign-off's SPEF from 8b9762f on, and a comment in
+``scripts/idle_power.py``; ``signoff/pending`` lost its last row at
+a86d52d. What the second invocation did, from its log:
+
+* every base stage reported ``inputs unchanged, stage not rerun``: views,
+  yosys, synth, floorplan, place_gp, place, cts, grt, route and final, and
+  the base's handoff views;
+* the base's sign-off ran again (``-j 8 --record``) and gave the figures
+  above again::
+
+      SIGNOFF PASS shimoni: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+      figures: ... power_mw=102.42 ... setup_slack_ns=0.050961 hold_slack_ns=0.025461 ...
+
+* the base's clock report (``ss clk 3876 2.888 3.420 0.532``, ``ff clk
+  3876 1.113 1.289 0.176``, gated flops 3705 of 3997, 92.7%) and views
+  (15 views, 0 problems) passed;
+* the base's checks: four-state PASS (698 samples), scan shift PASS (1232
+  bits), idle power PASS, 6.5% (2.984 of 45.671 mW of standard cells;
+  workload run 4020 s in Icarus), floorplan 0 failed, hold buffers PASS
+  (9, 0.02%);
+* the ECO stamp ran the ECO once (``inputs changed``, as its rule had
+  changed), on 8 threads, about 75 minutes beside the base's sign-off and
+  checks. Its ``6_final.def`` and ``6_final.v`` are identical to E5's, line
+  for line;
+* the revision's sign-off (``-j 8 --record``)::
+
+      SIGNOFF PASS shimoni_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+      figures: ... power_mw=102.8 ... setup_slack_ns=0.068893 hold_slack_ns=0.040533 ... eco_change_pct=1.4193
+
+* the revision's checks: ECO constraints PASS; ECO changes PASS (added
+  575, resized 630, removed 0: 1.52% of the base); hold buffers PASS (14,
+  0.03%); clock report PASS (``ss clk 3876 2.879 3.396 0.516``); views
+  PASS (15 views, 0 problems); four-state PASS; scan shift PASS (1232
+  bits); idle power PASS, 6.5% (2.985 of 46.074 mW; workload run 4408 s).
+
+``make signoff`` exited 0, and neither ``--record`` changed
+``runs/signoff.csv``. So commit 4f2d728's ``make signoff``, in a folder that
+began empty at 523c060, signs off both revisions with every project check
+passing, and the two layouts it builds are those of R8 and E5. It was not one
+uninterrupted invocation: the first ran from 03:04 to the end of that working session, and
+the stamps carried the base and its handoff views from it into the second.
+
+``signoff run signoff/shimoni.toml -D work=pnr -j 6 --release --out
+build/signoff/release_base`` on R9's build after its ``make signoff``, and
+the same for ``shimoni_eco`` with ``--out build/signoff/release_eco``::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS shimoni: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS shimoni_eco: 30 passed; not applicable: lock, rebuilt, levels, faults

@@ -9,7 +9,7 @@ its output buffer (``flow/port_buffers.tcl``, F13) and the setup sizing after
 antenna repair (``flow/post_global_route.tcl``, F14). The build ran on a
 slower machine than R7's (detailed routing took 2 h 10 min against R7's
 36 min). Its base sign-off ended with SIGNOFF PASS, but the production ECO
-and the steps after it were still to run when the work was landed. The clock figures below come from the routed database extracted
+and the steps after it were still to run when the session ended. The clock figures below come from the routed database extracted
 with the kit's OpenRCX rules (``flow/extract.tcl``, max rules at ss and min
 rules at ff), which gave R7's latest sink within 1 ps of sign-off's
 parasitics. The project's other checks, the production ECO (E5), the views and the
@@ -167,7 +167,7 @@ pins over 1.35 ns at ss     30             0
 
 Sign-off's own timing agrees within 1 ps (table above). Setup fell by
 0.11 ns against R7 and hold by 0.03 ns. Neither was traced to its path
-before the landing. The production ECO, which raises hold uncertainty to 60 ps, was not
+before the session ended. The production ECO, which raises hold uncertainty to 60 ps, was not
 run on this base, so the 12 ps that it added to the insertion delay in E3
 and E4 is not measured here.
 

@@ -39,19 +39,21 @@ The clock insertion delay, open in release 1.1 at 3.515 and 3.527 ns, is
 met on both revisions by the rebuilt clock tree ([C8](runs/c8.rst), design
 review F12 to F14), and has left [signoff/pending](signoff/pending).
 
-One thing is not yet shown: a single `make signoff` run from an empty build
-folder to exit status 0. R8's `make signoff` built and signed off the base
-and was then cut off in the ECO by the end of a working session; its idle-power
-check had also timed out at its one-hour limit on a loaded machine. The rest
-of the build (the ECO, its sign-off and checks, and the base's idle-power
-check with a three-hour limit, commit 523c060) ran by their own make targets
-and scripts on R8's build folder, whose stamps held, so no stage was built
-twice ([runs/e5.rst](runs/e5.rst)). On this machine the whole target takes
-longer than a working session (detailed routing 2 hours, the ECO an hour,
-each idle-power run over an hour). A clean `make signoff` of commit 523c060
-(R9) was started and built the same base as R8 (identical routed DEF and
-netlist, the same sign-off verdict and figures); it had not reached the end
-of its ECO when this was written.
+`make signoff` exits 0 (run R9). R9 is `make signoff` in a clean clone of
+commit 523c060, in an empty build folder, on 8 threads. The end of a working
+session stopped its first invocation in the ECO, after the base was built and
+signed off; `make signoff` again in the same folder, at commit 4f2d728, built
+no base stage again (every stamp held), ran the ECO once, signed off both
+revisions, passed every project check on both and exited 0. Its base and ECO
+layouts are identical to R8's and E5's (routed DEF and netlist, line for
+line), with the same sign-off figures ([runs/e5.rst](runs/e5.rst)). The
+release's figures come from R8 and E5, which built the same layouts: R8's
+`make signoff` was cut off in the ECO as well, and the ECO, its sign-off and
+checks, and the base's idle-power check ran by their own make targets and
+scripts on R8's build folder at commit 523c060. On this machine the whole
+target takes longer than a working session (detailed routing 2 hours, the
+ECO over an hour, each idle-power run over an hour), so no single
+uninterrupted invocation has been run.
 
 ## Targets and results
 
@@ -157,8 +159,9 @@ build, where nothing may be open. In R7, from a clean checkout on
 and the whole target 2 hours 18 minutes. On the slower machine of R8 and
 E5 the base took 3 hours 8 minutes to its GDS (detailed routing 2 hours
 10 minutes) and 34 minutes to sign off, the ECO 61 minutes and its sign-off
-44, and each idle-power run over an hour; the whole target was not run end
-to end there. When a run is cut off, `make signoff` again in the same
+44, and each idle-power run over an hour; the whole target took two invocations
+there (R9), the second of which took 3 hours 22 minutes from a built base
+to exit 0. When a run is cut off, `make signoff` again in the same
 folder builds no stage whose inputs are unchanged. It signs off both
 revisions again and runs their checks, but it keeps a finished ECO, whose
 stamp leaves out the date line of sign-off's SPEF (two sign-off runs of
