@@ -227,6 +227,7 @@ signoff-checks:
 include flow/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 clean:
 	rm -rf $(WORK)
