@@ -4,9 +4,10 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it,
 looking for faults they could show with a concrete case. A second reading of
-the plan added cases S1 to S6. Each row gives the failing case, its severity,
-the change made to the plan (or why none was needed), and the test or run that
-covers it. Runs named in the last column are runs of the top-level testbench
+the plan added cases S1 to S6, and the release 2.0 revision was read the same
+way (R20 to R25). Each row gives the failing case, its severity, the change
+made to the plan (or why none was needed), and the test or run that covers
+it. Runs named in the last column are runs of the top-level testbench
 (``+test=NAME``), described in the Shimoni-SE verification plan.
 
 Plan review
@@ -267,6 +268,96 @@ requirements.
      - low
      - The clock enters in channel A with the scan pins.
      - The floorplan check's pin channel item (run R3).
+
+Release 2.0 reading
+===================
+
+Release 2.0 adds the fade count to the production revision as a functional
+ECO (the Shimoni-SE specification, Release 2.0 revision). That part of the
+plan was read against the requirements, the whole plan and the design as
+built, by a reader with no part in it. R20 to R24 come from that reading, and
+R25 was found while the plan was being fixed. The revision's testbench runs
+and its sign-off do not exist yet, so the last column names them as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The new crossing's paths (publish toggle into its first synchroniser
+       stage, holding register into FADE_COUNT) match none of the production
+       SDC's crossing exceptions, and ``clk`` and ``apb_clk`` are otherwise
+       timed against each other. A ``clk`` edge falls 0.27 ns before an
+       ``apb_clk`` edge within 18 cycles, so setup fails by several ns across
+       the die and hold repair chases it at 60 ps.
+     - high
+     - The revision's own SDC files source the production ones and add the
+       same 12.2 ns maximum delay and hold exception for the two new path
+       groups. The base's SDC stays unchanged, because it is an input of the
+       base's stages and would name pins that the base lacks.
+     - Planned: sign-off slack and crossings of ``shimoni_eco2`` in
+       ``func`` at ss and ff, and ``scripts/check_eco_sdc.py`` on the
+       revision's SDC files.
+   * - R21
+     - With back-to-back sweeps SWEEP_COUNT reads N about 250 ns before
+       FADE_COUNT holds sweep N's count, and capture or error sweeps advance
+       SWEEP_COUNT without a publish, so a host cannot tell which sweep a
+       count belongs to.
+     - high
+     - FADE_COUNT carries the sweep's number in bits 31:16, loaded with the
+       count in one register load.
+     - Planned: a testbench run of the revision with back-to-back sweeps and
+       a capture sweep and an errored sweep between measurement sweeps,
+       reading both registers right after each TLAST, checked against the
+       model's number and count.
+   * - R22
+     - The ECO adds clock sinks and removes the cells of the read-data,
+       error-decode and ID cones. A ``[frozen]`` table that keeps
+       ``clock_tree``, and the change check, which fails on any removed cell,
+       both fail on the intended change.
+     - medium
+     - ``clock_tree`` stays kept, with the new flops as its exception and the
+       reason. The change check counts removed cells into this revision's
+       change share.
+     - Planned: sign-off's frozen check and ``scripts/check_eco_changes.py``
+       on the revision, each seen to fail once, on a moved clock-tree cell
+       and on a moved unrelated cell.
+   * - R23
+     - A ``make signoff`` that skipped the production sign-off would write no
+       parasitics of the start layout, which the ECO script reads, and would
+       no longer prove release 1.2's production revision again.
+     - medium
+     - ``make signoff`` signs off the base, the production revision and this
+       revision, in that order. Its run time is cut only where no check is
+       weakened, so that the target finishes in one working session.
+     - Planned: one uninterrupted ``make signoff`` from an empty build
+       folder, exit 0.
+   * - R24
+     - Bin 1023 without TLAST, then idle cycles and a late TLAST. A rule of
+       "bin 1023 passes with no error" publishes, and the later length error
+       then flags the same sweep.
+     - medium
+     - Publish only when bin 1023 carries TLAST with its good flag set, the
+       condition that ends a capture.
+     - Planned: a testbench run of the revision with bin 1023 without TLAST
+       and a late TLAST, an early TLAST and an overlong sweep, each with
+       FADE_COUNT checked against the model.
+   * - R25
+     - The plan keeps the core side of every crossing ungated (R18), but the
+       holding register and the publish toggle sit behind the ``unwrap``
+       gate.
+     - low
+     - Allowed, because they load only at a publish, 18 edges after bin 1023
+       enters, while the gate passes edges up to 22 after the last beat, and
+       the toggle resets asynchronously (specification, Clock gating).
+     - The assertion in the revision's ``shimoni`` that every publish and
+       sweep-number copy falls on an edge that the ``unwrap`` gate passes, in
+       every testbench run of the revision (planned).
 
 Faults found in the runs
 ========================

@@ -11,15 +11,17 @@ ports expect, how to reset and test it, and which views come with it. The
 function and the registers are in the Shimoni-SE specification and the
 Shimoni-SE interface.
 
-The block comes in two revisions with the same outline, pins, logic and
-clock tree:
+The block comes in three revisions with the same outline and pins. The first
+two also have the same logic and clock tree, and the third adds one register:
 
-=================  ====================  ==============================================
-revision           use                   sign-off rules
-=================  ====================  ==============================================
-``shimoni``        engineering samples   hold uncertainty 40 ps, max transition 1.5 ns
-``shimoni_eco``    production            hold uncertainty 60 ps, max transition 1.0 ns
-=================  ====================  ==============================================
+=================  ============================  ==========  ==============================================
+revision           use                           ID          sign-off rules
+=================  ============================  ==========  ==============================================
+``shimoni``        engineering samples           0x53480100  hold uncertainty 40 ps, max transition 1.5 ns
+``shimoni_eco``    production                    0x53480100  hold uncertainty 60 ps, max transition 1.0 ns
+``shimoni_eco2``   release 2.0, in preparation   0x53480200  as ``shimoni_eco``
+                   (sign-off not yet run)
+=================  ============================  ==========  ==============================================
 
 The production revision is an ECO on the base's routed layout. It adds and
 resizes buffers on nets whose transition exceeds 1.0 ns and on hold paths
@@ -27,6 +29,20 @@ that the higher uncertainty exposes, and moves no other cell by more than
 five sites. On the routed layout of run R8 it changed 1.52% of the
 instances and left no pin over 1.0 ns (run E5). Both revisions pass sign-off
 with the release bars; the base has no pin over its 1.5 ns (run R8).
+
+The release 2.0 revision is a functional ECO on the production revision's
+routed layout. It adds the read-only register FADE_COUNT at 0x18, which holds
+the number of faded bins of the last measurement sweep and that sweep's
+number (the Shimoni-SE interface, Fade count), and it changes the revision
+byte of ID (bits 15:8) from 0x01 to 0x02. The base and production revisions
+lack the register, and there 0x18 answers PSLVERR like any unmapped address,
+so software should read ID before it uses FADE_COUNT. The base and production
+revisions have the same ID, since their logic is the same. The new revision
+keeps the macros, pins, outline and every clock-tree cell of the production
+revision. It adds 56 flops on ``clk`` behind the unwrapper's gate and 31 on
+``apb_clk``, and the new crossing is bounded like the others. It has not been
+built or signed off yet, so every figure below belongs to the first two
+revisions.
 
 Outline and pins
 ================
@@ -145,6 +161,9 @@ clock running: 48.8 ns for ``rst_n`` and 80 ns for ``apb_rst_n``.
   APB transfer after release waits until the seventh ``apb_clk`` edge.
 * STATUS.CORE_RESET shows the core's reset two or three ``apb_clk`` edges
   late. Software should wait for it to read 0 before it requests a capture.
+* In the release 2.0 revision FADE_COUNT reads 0 after either reset until a
+  count published after it has been copied. After a core reset that takes a
+  capture and a measurement sweep.
 
 Test mode and scan
 ==================
@@ -161,6 +180,8 @@ chain    clock        flops       ports
 =======  ===========  ==========  ======================================
 
 The chain lengths are from runs R2, R4, R5, R7, R8 and E5 (``scripts/scan_shift.py``).
+In the release 2.0 revision chain 8 is planned at 158 flops, and the 56 new
+``clk`` flops join a chain that passes the unwrapper.
 ``scan_in[i]`` enters chain i and ``scan_out[i]`` leaves it. Every chain
 shifts on the rising edge and needs no lockup latch, because no chain mixes
 clocks. The order of the flops is in ``scan_chains.tsv`` beside the database.

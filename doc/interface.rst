@@ -5,7 +5,8 @@ Shimoni-SE interface
 This is what a neighbouring block, the host and a testbench see of
 ``shimoni``. The arithmetic behind the strain values is in the Shimoni-SE
 specification, section Function. All timing below is in rising edges of the
-named clock.
+named clock. The three revisions of the block behave alike, except that the
+release 2.0 revision (``shimoni_eco2``) has one register more, FADE_COUNT.
 
 Ports
 =====
@@ -61,7 +62,8 @@ Byte addresses on ``apb_paddr``. Reads of unused bits return 0.
 =======  ===========  ======  ===========  ===================================================
 offset   name         access  reset        fields
 =======  ===========  ======  ===========  ===================================================
-0x00     ID           R       0x53480100   block identifier
+0x00     ID           R       see below    bits 31:16 block identifier 0x5348, bits 15:8
+                                           revision, bits 7:0 zero
 0x04     CTRL         W       0            bit 0 CAPTURE: write 1 to request a baseline capture
 0x08     THRESHOLD    RW      0x00000040   bits 7:0 fade threshold (quality units)
 0x0C     SCALE        RW      0x0000030C   bits 15:0 strain scale, unsigned
@@ -69,7 +71,24 @@ offset   name         access  reset        fields
                                            bit 2 CORE_RESET (R), bit 3 LENGTH_ERROR (W1C),
                                            bit 4 GAP_ERROR (W1C)
 0x14     SWEEP_COUNT  R       0            bits 15:0 number of TLAST beats accepted, wrapping
+0x18     FADE_COUNT   R       0            bits 10:0 COUNT, faded bins of the last published
+                                           sweep (0 to 1,024), bits 31:16 SWEEP, that sweep's
+                                           number. Release 2.0 revision only.
 =======  ===========  ======  ===========  ===================================================
+
+The ID word tells the revisions apart:
+
+=================  ================================  ==========  ===========
+revision           use                               ID          FADE_COUNT
+=================  ================================  ==========  ===========
+``shimoni``        engineering samples               0x53480100  none
+``shimoni_eco``    production                        0x53480100  none
+``shimoni_eco2``   release 2.0                       0x53480200  at 0x18
+=================  ================================  ==========  ===========
+
+In the base and production revisions 0x18 is an unmapped address, so a read
+or write there answers PSLVERR and has no effect. Software should check the
+revision byte of ID before it reads FADE_COUNT.
 
 CTRL reads 0. After an APB reset the slave answers no transfer until its
 synchronisers have filled, so the first STATUS read shows the core's state
@@ -93,13 +112,51 @@ the end of the access phase, unless it answers an error.
 
 The transfer answers ``apb_pslverr`` and has no effect when:
 
-* the address is not one of the six above, or ``paddr[1:0]`` is not 0;
-* it writes ID or SWEEP_COUNT;
+* the address is not one of the registers above (0x18 is one only in the
+  release 2.0 revision), or ``paddr[1:0]`` is not 0;
+* it writes ID, SWEEP_COUNT or FADE_COUNT;
 * it writes CTRL with bit 0 set while CAPTURE_BUSY or CORE_RESET is 1, as
   seen at the setup phase.
 
 Writing CTRL with bit 0 clear, and writing STATUS, never answers an error.
 Reads of every mapped register succeed.
+
+Fade count
+----------
+
+FADE_COUNT exists in the release 2.0 revision only. It lets the host judge a
+sweep without reading its 1,024 quality bytes. COUNT is the number of bins
+of the sweep, bin 0 to bin 1023, that faded in the sense of the Shimoni-SE
+specification, Step 6 (q below the THRESHOLD copy that the sweep itself
+uses). SWEEP is the value that SWEEP_COUNT took at that sweep's TLAST.
+Both fields are loaded together.
+
+Only a measurement sweep publishes its count: a baseline existed at its bin
+0, it is not a capture sweep, and its bin 1023 carries TLAST with no protocol
+error before it. A capture sweep, a sweep before a baseline exists, and a
+sweep with a gap or length error publish nothing, and FADE_COUNT keeps its
+value. SWEEP_COUNT counts every sweep and moves first, so the host must pair
+a count with its sweep by SWEEP, not by the order of its reads. For example,
+after measurement sweep 7, a capture sweep (8) and measurement sweep 9,
+SWEEP_COUNT reads 9 while FADE_COUNT still shows sweep 7 for about 250 ns,
+and then shows sweep 9. SWEEP wraps with SWEEP_COUNT.
+
+Let E be the ``clk`` edge that samples the TLAST beat of a measurement
+sweep. SWEEP_COUNT's core register moves at edge E + 1, and the count is
+published at edge E + 18. It then crosses through a three-flop synchroniser.
+Counting ``apb_clk`` edges from the first one after edge E + 18, a read whose
+setup edge is one of the first four returns the previous value, the fifth
+returns the previous or the new value, and every later one returns the new
+value. So a read set up more than 320 ns after E returns the new count. For
+a host that polls this gives a simple rule. When a read of SWEEP_COUNT
+returns N, a read of FADE_COUNT set up 14 ``apb_clk`` cycles (280 ns) or more
+later returns the count of sweep N or of a later sweep, if sweep N was a
+measurement sweep.
+
+FADE_COUNT reads 0 after either reset until the first count published after
+it has been copied. After a core reset that takes a capture and a
+measurement sweep. The cases where the register meets a reset or an
+irregular stream are in the second table of Where requests meet.
 
 Where requests meet
 ===================
@@ -146,6 +203,80 @@ Where requests meet
      - The sticky bits clear. The toggle levels that the synchronisers fill with after the reset are taken as seen, so no error is reported.
    * - Both resets together in mid-traffic
      - Both sides return to their reset values. Beats are dropped up to and including the first TLAST after ``rst_n`` rises, and outputs stay zero until a new capture.
+
+The release 2.0 revision adds these cases for FADE_COUNT. E is the ``clk``
+edge that samples the TLAST beat of a measurement sweep, as in Fade count
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - Read of FADE_COUNT in the cycle of a copy
+     - The previous or the new value, never a mix. COUNT and SWEEP are loaded
+       at one ``apb_clk`` edge and the read data is registered at the setup
+       edge.
+   * - SWEEP_COUNT and FADE_COUNT read one after the other as a sweep ends
+     - SWEEP_COUNT shows the new number about 250 ns before FADE_COUNT shows
+       the sweep's count, so a read between them returns SWEEP_COUNT = N with
+       the count of an earlier sweep. The two are paired by SWEEP, never by
+       the order of the reads.
+   * - Back-to-back sweeps
+     - Every measurement sweep publishes. Each count stays readable for at
+       least 12.46 us (1,024 ``clk`` cycles less two ``apb_clk`` cycles), and
+       for about 15.6 us at the FFT's rate of one sweep every 1,280 cycles. A
+       host that reads less often misses counts and sees the gap in SWEEP.
+   * - Capture sweep or errored sweep between measurement sweeps
+     - SWEEP_COUNT counts it, FADE_COUNT does not change. After measurement
+       sweep N, a capture or errored sweep N + 1 and measurement sweep N + 2,
+       FADE_COUNT goes from sweep N straight to sweep N + 2. The measurement
+       sweep right after a capture publishes, even with no gap between them.
+   * - Bin 1023 without TLAST, then idle cycles and a late TLAST
+     - Nothing is published. The beat after bin 1023 sets LENGTH_ERROR, the
+       late TLAST ends the sweep and advances SWEEP_COUNT, and FADE_COUNT
+       keeps its value. A sweep with an early TLAST or a TVALID gap
+       publishes nothing either.
+   * - THRESHOLD written mid-sweep
+     - The count uses the THRESHOLD copy of the sweep itself, the one its fade
+       compares use. The sweep in progress counts with the old value, and a
+       sweep that takes the new value counts with it throughout, so COUNT
+       is the number of bins that took the fade path of Step 6.
+   * - Core reset alone in mid-traffic
+     - The sweep that the reset cuts publishes nothing. Counting ``apb_clk``
+       edges from the first one after ``rst_n`` falls, reads set up at the
+       first three edges return the value from before the reset, the fourth
+       that value or 0, and the fifth and later 0. FADE_COUNT stays 0 until
+       the first measurement sweep after the release, which needs a capture
+       first, has been published and copied.
+   * - Core reset during a publish
+     - If ``rst_n`` falls before edge E + 18 the sweep publishes nothing. If
+       it falls later, its count may be copied before CORE_RESET takes
+       effect, so reads set up at the first three edges after the fall return
+       the previous count or the new one, the fourth either of them or 0, and
+       the fifth and later 0. The publish toggle clears in the reset, and
+       that change is never taken as a publish.
+   * - APB reset alone in mid-traffic
+     - FADE_COUNT clears at once. The core goes on counting and publishing,
+       and the next count published after the release is copied as usual.
+   * - APB reset during a publish
+     - Counting ``apb_clk`` edges from ``apb_rst_n`` rising, a count
+       published at a ``clk`` edge while the pin is low or before the second
+       edge is lost, one published between the second and the third edge may
+       be lost, and a later one is copied. FADE_COUNT reads 0 until a count
+       is copied, normally that of the next measurement sweep.
+   * - Read of FADE_COUNT in the first APB cycle after ``rst_n`` rises
+     - Returns 0. FADE_COUNT was cleared in the reset, and nothing can be
+       published before a capture.
+   * - Read of FADE_COUNT in the first APB cycle after ``apb_rst_n`` rises
+     - The transfer waits until the seventh ``apb_clk`` edge like any other
+       and returns 0. A count can be copied at that edge at the earliest,
+       which the read does not see.
+   * - Write to 0x18
+     - PSLVERR, no effect. FADE_COUNT is read-only like ID and SWEEP_COUNT.
+       In the base and production revisions a read of 0x18 answers PSLVERR
+       as well, as for any unmapped address.
 
 Each reset pin must be held low for at least four cycles of its own clock with
 that clock running: ``rst_n`` for 48.8 ns, ``apb_rst_n`` for 80 ns.

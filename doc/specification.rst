@@ -478,6 +478,20 @@ input registers. The input registers, the bin counter, the protocol check, the
 enable flops and the settings shadow stay on the ungated branch, because the
 first beat of a sweep arrives while every gate is shut.
 
+The release 2.0 revision's fade counter is the one exception to the rule that
+the core side of a crossing stays ungated (see Release 2.0 revision). Its
+holding register and publish toggle sit behind the ``unwrap`` gate. That is
+safe because they load only at a publish and the toggle resets
+asynchronously, so no reset release waits for a gated edge. The ``unwrap``
+enable flop is loaded high up to 21 cycles after the last beat and acts on the
+edge after, so with the last beat at edge E the gate passes every edge up to
+E + 22. A sweep publishes at edge E + 18, when its bin 1023 moves from stage
+17 to stage 18, and its number is copied at E + 2. The publish therefore has
+four edges in hand, and when another sweep follows, the gate stays open
+anyway. An assertion in ``shimoni`` checks at every ``clk``
+edge out of core reset that a publish or a number copy comes with
+``enable_unwrap`` (or ``scan_en``).
+
 Registers inside a section keep their stage enables as enable flops
 (``sky130_fd_sc_hd__sedfxbp``), not as leaf gates. Synthesis with leaf gates
 put a second gate level behind each section gate, and the tree then had 6.4 to
@@ -953,3 +967,173 @@ sign-off's, with the clock report on the revision's SPEF. Sign-off's own
 change figure, ``eco_change_pct``, is 1.42% against the goal of 3%. ``make
 eco`` took 61 minutes on 8 threads on a machine that routed about 3.5 times
 slower than R7's (runs/e5.rst).
+
+Release 2.0 revision
+====================
+
+The host wants the number of faded bins in each sweep, so that it can judge a
+sweep's strain without reading 1,024 quality bytes. Release 2.0 adds this count
+to the production revision as a functional ECO on that revision's routed
+layout. The revision is ``shimoni_eco2``, signed off with
+``signoff/shimoni_eco2.toml``, which includes the same locked limits and keeps
+the production figures (60 ps of hold uncertainty on every clock and mode,
+1.0 ns maximum transition). The base and production revisions stay as
+released and have no fade count. Software tells them from the new revision by
+the ID word, 0x53480100 against 0x53480200, and the register FADE_COUNT is
+described in the Shimoni-SE interface (Fade count).
+
+The frozen RTL, model, cases and testbench do not change, so that ``make``
+still rebuilds the base. The revision's changes are a patch,
+``eco/fade_count.patch``, which ``make eco2-source`` applies to a copy under
+``build/eco2/source`` before it generates the revision's cases there. The RTL
+gains one module, ``fade_counter``. The unwrapper passes out its stage-17 fade
+flag and tag, the core control its binary sweep count, and the APB slave takes
+the new register.
+
+Count and publish
+-----------------
+
+The counter sits beside the unwrapper. At every valid beat it adds the fade
+flag of stage 17, which is the present compare q < THR of Step 6 made with
+the sweep's THRESHOLD copy, and it restarts at bin 0. After bin 1023 it
+therefore holds the number of faded bins of the sweep, bin 1023 included, from
+0 to 1,024 in 11 bits.
+
+A sweep publishes when its bin 1023 reaches stage 17 with TLAST, the good flag
+and the measurement flag (a baseline existed at bin 0 and the sweep is not a
+capture sweep). TLAST on bin 1023 with the good flag is the condition that
+ends a capture. A looser rule, such as "bin 1023 passes without an error",
+would publish a sweep whose bin 1023 lacks TLAST, and the length error of the
+late TLAST would then fall on the same sweep (design review R24). At the edge
+that moves bin 1023 into stage 18, the count and the sweep's number are
+loaded into the holding register and the publish toggle changes. A capture
+sweep, a sweep before a baseline exists and a sweep with a protocol error
+publish nothing, and FADE_COUNT keeps its value.
+
+The sweep's number is the value that SWEEP_COUNT took at the sweep's own
+TLAST. The counter copies the core's binary sweep count one edge after it
+moves, whenever a beat with TLAST, the good flag and bin 1023 leaves stage 0,
+and holds it until the publish. The next such beat is at least 1,024 beats
+later, so the number cannot be overwritten in between.
+
+With E the edge that takes the TLAST beat of bin 1023 into stage 0:
+
+=========  ===================================================================
+edge       event
+=========  ===================================================================
+E          TLAST beat of bin 1023 into the input register (stage 0)
+E + 1      SWEEP_COUNT's core register moves, as in the base
+E + 2      sweep number copied into the counter
+E + 17     bin 1023 in stage 17, with its fade flag
+E + 18     count and number into the holding register, publish toggle changes
+E + 22     last edge that the ``unwrap`` gate passes if no beat follows
+=========  ===================================================================
+
+The publish comes 17 cycles after SWEEP_COUNT moves, so the host pairs the two
+registers by the number in FADE_COUNT, not by the order of its reads
+(design review R21). The margin to the gate's last edge is derived under Clock
+gating.
+
+Crossing
+--------
+
+The toggle reaches the APB side through a three-flop synchroniser
+(``u_fade_toggle_sync``). One ``apb_clk`` edge after the synchronised toggle
+differs from the last value seen, the APB side copies the holding register
+into FADE_COUNT, count and number in one load. If the first stage takes the
+new toggle at edge A, the copy is at A + 3. The holding register is loaded
+only at a publish, so it has been stable for at least three ``apb_clk``
+periods (60 ns) when it is copied, far longer than the 12.2 ns bound on its
+path, and it stays so until the next publish, at least 1,024 ``clk`` cycles
+later. This is a qualified crossing, like the configuration words, and the
+sign-off configuration must list it as one, with the toggle as a three-flop
+synchroniser.
+
+The production SDC relaxes only the crossings that it names, and ``clk`` and
+``apb_clk`` are otherwise timed against each other. Within 18 ``clk`` cycles a
+``clk`` edge falls 0.27 ns before an ``apb_clk`` edge, so without an exception
+the new paths would fail setup by several ns and hold repair would chase them
+(design review R20). The revision's own SDC files in ``constraints/eco2/``
+therefore source the production ones and give the toggle synchroniser's D
+pins and FADE_COUNT's D pins the same 12.2 ns maximum delay and hold exception
+as the existing crossings. The base's SDC files stay as they are, because they
+are inputs of the base's stages and would name pins that the base does not
+have.
+
+Resets
+------
+
+FADE_COUNT reads 0 after either reset until the first publish after it has been
+copied.
+
+A core reset alone clears the count, the number-copy flag and the publish
+toggle asynchronously. The sweep number and the holding register have no
+reset, because each is loaded on the way to a publish before it is used. The
+APB side clears FADE_COUNT while it sees CORE_RESET at 1, and it ignores toggle
+changes then. The core-in-reset level crosses in two flops against the
+toggle's three, so the toggle falling in the reset is ignored.
+
+An APB reset alone clears FADE_COUNT and the toggle synchroniser. On release
+the APB side takes the synchronised toggle as already seen, and it ignores
+toggle changes until its settle count has filled, as for the gap and length
+toggles. A publish that reaches it in that time is lost, and FADE_COUNT waits
+for the next one. The core side runs on.
+
+The outcomes at the registers, edge by edge, are in the Shimoni-SE interface
+(Where requests meet).
+
+Layout
+------
+
+The revision is made like the production revision, by a script on a routed
+database, here the production revision's ``6_final.odb`` (``make eco``). It
+keeps the macros, the ports, the pins and their order, the outline and every
+clock-tree cell in place. The new flops are these:
+
+==========================================  =====  ==========================  ==================
+flops                                       count  clock                       scan chain
+==========================================  =====  ==========================  ==================
+``u_fade_counter``: count (11), sweep       56     ``clk`` behind the          a ``clk`` chain
+number (16), holding register (27),                ``unwrap`` gate, on that    beside the
+publish toggle, number-copy flag                   section's leaf buffers      unwrapper
+``u_apb_registers``: toggle synchroniser    31     ``apb_clk``, on its         8
+(3), last toggle seen, FADE_COUNT (27)             existing leaves
+==========================================  =====  ==========================  ==================
+
+The new core flops are scan flops on a ``clk`` chain next to the unwrapper,
+and the new APB flops join chain 8, which grows from 127 to 158 flops. No
+chain may end on a synchroniser's first stage, and ``u_fade_toggle_sync``
+adds one. The new flops are the only new clock sinks, so the ``[frozen]``
+table keeps ``clock_tree`` with the new flops as its stated exception.
+
+The ECO replaces the logic cones that change: the APB read data, the error
+answer (PSLVERR) decode, which takes 0x18 as mapped and read-only, and the ID
+bits (bit 9 set, bit 8 cleared). Those cones lose cells, so the change check
+counts removed cells into this revision's change share instead of failing on
+them. New cells go into free sites next to the nets that they join, and no
+other cell moves more than a few sites (5 sites or one row, as in the
+production revision). Routing is incremental, and hold and transition are
+repaired at the production figures. Sign-off's equivalence check proves the
+netlist equal to the patched RTL, so the new registers keep the names that
+synthesis of the patched RTL gives them.
+
+None of this has been built or signed off yet. The figures below are planned.
+
+===================================  ===========================================  ==================
+figure                               plan                                         limit
+===================================  ===========================================  ==================
+flops behind a clock gate            3,761 of 4,084 (92.1%), from E5's 3,705 of   at least 90%
+                                     3,997 with 56 gated and 31 ungated flops
+                                     added
+changed cells                        87 flops with their logic, and the rebuilt   3%, about 2,390
+                                     cones                                        of E5's 79,690
+clock insertion and skew at ss       measured again by the clock report           3.5 ns, 0.6 ns
+===================================  ===========================================  ==================
+
+The revision must pass sign-off with its own ``[frozen]`` table against the
+production revision, its own change goal and the new crossing listed, and the
+project's checks (clock report, hold buffers, idle power, four-state reset,
+scan shift through every chain, ECO constraints and changes). ``make
+signoff`` will build the base, the production revision and this revision from
+a clean checkout and sign off all three in that order, because this ECO reads
+the production sign-off's parasitics of its start layout (design review R23).

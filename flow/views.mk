@@ -1,6 +1,7 @@
 # Hand-off views of the routed block, one folder a revision under
 # build/handoff: views for the base database that make signoff builds,
-# views-eco for the ECO revision's.
+# views-eco for the production revision's and views-eco2 for the release 2.0
+# revision's.
 
 HANDOFF = build/handoff
 # where eco/eco.mk writes the revision (ECO_RESULTS there); this file is
@@ -8,6 +9,16 @@ HANDOFF = build/handoff
 ECO_DIR ?= $(SIGNOFF_WORK)/eco/results/sky130hd/shimoni/base
 ECO_ODB ?= $(ECO_DIR)/6_final.odb
 ECO_GDS ?= $(ECO_DIR)/6_final.gds
+# and where eco/eco2.mk writes the release 2.0 revision
+ECO2_DIR ?= $(SIGNOFF_WORK)/eco2/results/sky130hd/shimoni/base
+ECO2_ODB ?= $(ECO2_DIR)/6_final.odb
+ECO2_GDS ?= $(ECO2_DIR)/6_final.gds
+
+# The release 2.0 revision's constraints source the production revision's,
+# which source the base's.
+ECO2_VIEW_SDC = $(SDC) constraints/eco/shimoni_eco_func.sdc constraints/eco/shimoni_eco_shift.sdc \
+  constraints/eco2/shimoni_eco2_func.sdc constraints/eco2/shimoni_eco2_shift.sdc \
+  constraints/eco2/shimoni_eco2_crossings.sdc
 
 # kit views and extraction rules
 VIEW_KIT = $(PDK_ROOT)/sky130A/libs.ref
@@ -23,15 +34,21 @@ VIEW_SESSION = env -u SHIMONI_FLOW_SDC $(OPENROAD) -no_splash -exit -threads $(N
 VIEW_SPEF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_LIB_CORNERS = ss_100C_1v60 ff_n40C_1v95
 
-.PHONY: views views-eco
+.PHONY: views views-eco views-eco2
 
 views: views-shimoni
 views-eco: views-shimoni_eco
+views-eco2: views-shimoni_eco2
 
-# $(1) revision, $(2) routed database, $(3) its GDS, $(4) target that builds it
+# $(1) revision, $(2) routed database, $(3) its GDS, $(4) target that builds it;
+# optional, for a revision with constraints of its own: $(5) its SDC files,
+# $(6) a mode's SDC up to the mode's name, $(7) the SDC of the timing models
 define handoff_views
 $(1)_OUT = $(HANDOFF)/$(1)
 $(1)_WORK = $(HANDOFF)/work/$(1)
+$(1)_SDC = $(or $(5),$(SDC))
+$(1)_MODE_SDC = $(or $(6),constraints/shimoni_)
+$(1)_VIEWS_SDC = $(or $(7),constraints/shimoni_views.sdc)
 
 .PHONY: views-$(1) views-$(1)-gds views-$(1)-layout views-$(1)-sdc \
   $(foreach corner,$(VIEW_SPEF_CORNERS),views-$(1)-spef-$(firstword $(subst :, ,$(corner)))) \
@@ -61,17 +78,17 @@ $(foreach corner,$(VIEW_LIB_CORNERS),$(call handoff_lib,$(1),$(2),$(corner))
 # each mode as read, at ss, with the reference pins that sign-off's SDC procedures
 # pick there, with the project's files beside them
 views-$(1)-sdc: views-$(1)-layout views-$(1)-spef-ss_100C_1v60
-	mkdir -p $$($(1)_OUT)/sdc/constraints
-	cp $(SDC) $$($(1)_OUT)/sdc/constraints/
+	mkdir -p $$($(1)_OUT)/sdc
+	cp --parents $$($(1)_SDC) $$($(1)_OUT)/sdc/
 	for mode in func shift; do \
 	  $(STAMP) $$($(1)_WORK)/sdc_$$$$mode.stamp \
 	    --in $$($(1)_WORK)/layout.stamp $$($(1)_WORK)/spef_ss_100C_1v60.stamp flow/views_timing.tcl \
-	      $(SDC) $(VIEW_SDC_HELPER) \
+	      $$($(1)_SDC) $(VIEW_SDC_HELPER) \
 	    --value "$(TOOLS)" \
 	    --out $$($(1)_OUT)/sdc/shimoni_$$$$mode.sdc \
 	    -- sh -c "VIEW_LIBS='$(VIEW_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEW_SRAM_LIB)' \
 	      VIEW_DB=$(2) VIEW_NETLIST=$$($(1)_OUT)/shimoni.v VIEW_SPEF=$$($(1)_OUT)/shimoni_ss_100C_1v60.spef \
-	      VIEW_SDC=constraints/shimoni_$$$$mode.sdc VIEW_CORNER=ss_100C_1v60 \
+	      VIEW_SDC=$$($(1)_MODE_SDC)$$$$mode.sdc VIEW_CORNER=ss_100C_1v60 \
 	      VIEW_SDC_OUT=$$($(1)_OUT)/sdc/shimoni_$$$$mode.sdc \
 	      $(VIEW_SESSION) flow/views_timing.tcl > $$($(1)_WORK)/sdc_$$$$mode.log 2>&1" || exit 1; \
 	done
@@ -98,14 +115,14 @@ views-$(1): views-$(1)-gds views-$(1)-layout views-$(1)-sdc \
 	  done; \
 	  for corner in $(VIEW_LIB_CORNERS); do \
 	    printf '%s\t%s\t%s\t%s\n' liberty_$$$$corner shimoni_$$$$corner.lib "$$$$database" \
-	      "write_timing_model, mode func without set_driving_cell (constraints/shimoni_views.sdc), sky130_fd_sc_hd__$$$$corner, shimoni_$$$$corner.spef, one corner a session (flow/views_timing.tcl)"; \
+	      "write_timing_model, mode func without set_driving_cell ($$($(1)_VIEWS_SDC)), sky130_fd_sc_hd__$$$$corner, shimoni_$$$$corner.spef, one corner a session (flow/views_timing.tcl)"; \
 	  done; \
 	  for mode in func shift; do \
 	    printf '%s\t%s\t%s\t%s\n' sdc_$$$$mode sdc/shimoni_$$$$mode.sdc "$$$$database" \
-	      "write_sdc after constraints/shimoni_$$$$mode.sdc at ss_100C_1v60 (flow/views_timing.tcl)"; \
+	      "write_sdc after $$($(1)_MODE_SDC)$$$$mode.sdc at ss_100C_1v60 (flow/views_timing.tcl)"; \
 	  done; \
-	  for file in $(notdir $(SDC)); do \
-	    printf '%s\t%s\t%s\t%s\n' sdc_source sdc/constraints/$$$$file constraints/$$$$file "copy of the project's constraints"; \
+	  for file in $$($(1)_SDC); do \
+	    printf '%s\t%s\t%s\t%s\n' sdc_source sdc/$$$$file $$$$file "copy of the project's constraints"; \
 	  done; \
 	} > $$($(1)_OUT)/manifest.tsv
 	$(PYTHON) scripts/check_views.py $$($(1)_OUT)/manifest.tsv
@@ -126,15 +143,16 @@ define handoff_lib
 views-$(1)-lib-$(3): views-$(1)-layout views-$(1)-spef-$(3)
 	$(STAMP) $$($(1)_WORK)/lib_$(3).stamp \
 	  --in $$($(1)_WORK)/layout.stamp $$($(1)_WORK)/spef_$(3).stamp flow/views_timing.tcl \
-	    constraints/shimoni_views.sdc $(SDC) $(VIEW_SDC_HELPER) \
+	    $$($(1)_VIEWS_SDC) $$($(1)_SDC) $(VIEW_SDC_HELPER) \
 	    $(VIEW_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(3).lib $(VIEW_SRAM_LIB) \
 	  --value "$(TOOLS)" \
 	  --out $$($(1)_OUT)/shimoni_$(3).lib \
 	  -- sh -c "VIEW_LIBS='$(VIEW_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(3).lib $(VIEW_SRAM_LIB)' \
 	    VIEW_DB=$(2) VIEW_NETLIST=$$($(1)_OUT)/shimoni.v VIEW_SPEF=$$($(1)_OUT)/shimoni_$(3).spef \
-	    VIEW_SDC=constraints/shimoni_views.sdc VIEW_CORNER=$(3) VIEW_LIB=$$($(1)_OUT)/shimoni_$(3).lib \
+	    VIEW_SDC=$$($(1)_VIEWS_SDC) VIEW_CORNER=$(3) VIEW_LIB=$$($(1)_OUT)/shimoni_$(3).lib \
 	    $(VIEW_SESSION) flow/views_timing.tcl > $$($(1)_WORK)/lib_$(3).log 2>&1"
 endef
 
 $(eval $(call handoff_views,shimoni,$(SIGNOFF_RESULTS)/6_final.odb,$(SIGNOFF_RESULTS)/6_final.gds,views))
 $(eval $(call handoff_views,shimoni_eco,$(ECO_ODB),$(ECO_GDS),views-eco))
+$(eval $(call handoff_views,shimoni_eco2,$(ECO2_ODB),$(ECO2_GDS),views-eco2,$(ECO2_VIEW_SDC),constraints/eco2/shimoni_eco2_,constraints/eco2/shimoni_eco2_views.sdc))

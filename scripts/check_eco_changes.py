@@ -1,13 +1,16 @@
-"""Changes of the production ECO against the base's routed database.
+"""Changes of an ECO against its start database.
 
     openroad -python -no_splash -exit scripts/check_eco_changes.py \
-        --base BASE/6_final.odb --eco ECO/6_final.odb
+        --base BASE/6_final.odb --eco ECO/6_final.odb [--count-removed]
 
 Counted instances are the placed standard cells without fill, taps and
 decaps, so antenna diodes count and macros don't. Exit 1
 when the ECO removes a cell, adds or resizes more than the share, moves or
 changes a macro or a cell of the clock tree, or moves any other cell further
-than the allowed sites and rows. Exit 2 when a database can't be read.
+than the allowed sites and rows. A functional ECO replaces the cells of the
+cones that change: with --count-removed, removed cells count into the share
+instead, and only a removed macro or clock-tree cell fails. Exit 2 when a
+database can't be read.
 """
 
 import argparse
@@ -62,6 +65,8 @@ def main():
     parser.add_argument("--max-share", type=float, default=3.0, help="percent of the counted base cells")
     parser.add_argument("--max-sites", type=int, default=5)
     parser.add_argument("--max-rows", type=int, default=1)
+    parser.add_argument("--count-removed", action="store_true",
+                        help="count removed cells into the share rather than failing on them")
     args = parser.parse_args()
 
     base_db, base = load(args.base)
@@ -83,16 +88,19 @@ def main():
     removed = [name for name in before if name not in after]
     resized = [name for name in before if name in after and after[name][0] != before[name][0]]
     counted = sum(not cell[4] for cell in before.values())
-    share = 100.0 * (len(added) + len(resized)) / counted
-    if removed:
+    changed = len(added) + len(resized) + (len(removed) if args.count_removed else 0)
+    share = 100.0 * changed / counted
+    if removed and not args.count_removed:
         failures.append(f"{len(removed)} cells removed, first {removed[0]}")
     if share > args.max_share:
-        failures.append(f"{share:.2f} % of the cells added or resized (at most {args.max_share} %)")
+        failures.append(f"{share:.2f} % of the cells changed (at most {args.max_share} %)")
 
     fixed_moved = []
     moved = 0
     for name, (master, x, y, orient, block) in before.items():
         if name not in after:
+            if block or name in tree:
+                fixed_moved.append(name)
             continue
         new_master, new_x, new_y, new_orient, _ = after[name]
         if block or name in tree:
@@ -107,7 +115,7 @@ def main():
             failures.append(f"{name} moved {sites:g} sites and {lines:g} rows "
                             f"(at most {args.max_sites} and {args.max_rows})")
     if fixed_moved:
-        failures.append(f"{len(fixed_moved)} macros or clock-tree cells changed or moved, "
+        failures.append(f"{len(fixed_moved)} macros or clock-tree cells changed, moved or removed, "
                         f"first {fixed_moved[0]}")
 
     largest = max(((abs(after[name][1] - before[name][1]) / width,
@@ -116,11 +124,12 @@ def main():
                   key=lambda move: (move[1], move[0]), default=(0, 0, "none"))
     print(f"counted base cells {counted:,}, of which {len(tree):,} in the clock tree or its sinks; "
           f"macros {len(before) - counted}")
+    counted_as = "added, resized or removed" if args.count_removed else "added or resized"
     print(f"added {len(added)}, resized {len(resized)}, removed {len(removed)}: "
-          f"{share:.2f} % of the base (at most {args.max_share} %)")
+          f"{share:.2f} % of the base {counted_as} (at most {args.max_share} %)")
     print(f"other cells moved {moved}; largest move {largest[0]:g} sites and {largest[1]:g} rows "
           f"({largest[2]}), at most {args.max_sites} sites and {args.max_rows} rows")
-    print(f"macros and clock-tree cells changed or moved: {len(fixed_moved)}")
+    print(f"macros and clock-tree cells changed, moved or removed: {len(fixed_moved)}")
     for failure in failures[:20]:
         print(f"FAIL {failure}")
     print("FAIL eco changes" if failures else "PASS eco changes")

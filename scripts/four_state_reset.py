@@ -63,12 +63,16 @@ def main():
                         help="sample m_axis_tlast only while m_axis_tvalid is high")
     parser.add_argument("--stitched", action="store_true",
                         help="scan chains are stitched, so scan_out shows data flops and is not sampled")
+    parser.add_argument("--testbench", type=Path, default=TESTBENCH,
+                        help="four-state testbench, such as a revision's patched copy")
+    parser.add_argument("--id", type=lambda text: int(text, 0),
+                        help="ID word that the read after reset must return, in place of the testbench's")
     args = parser.parse_args()
 
     started = time.time()
     try:
         args.work.mkdir(parents=True, exist_ok=True)
-        for path in (CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v", TESTBENCH, SRAM_MODEL):
+        for path in (CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v", args.testbench, SRAM_MODEL):
             if not path.is_file():
                 raise CheckError(f"no such file {path}")
         iverilog, vvp = tool("iverilog"), tool("vvp")
@@ -76,9 +80,10 @@ def main():
 
         image = args.work / "four_state.vvp"
         image.unlink(missing_ok=True)
-        run([iverilog, "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "four_state_tb",
+        identity = [] if args.id is None else [f"-Pfour_state_tb.ID_VALUE=32'h{args.id:08x}"]
+        run([iverilog, "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "four_state_tb", *identity,
              "-o", str(image), str(CELLS / "primitives.v"), str(CELLS / "sky130_fd_sc_hd.v"),
-             str(SRAM_MODEL), str(netlist), str(TESTBENCH)],
+             str(SRAM_MODEL), str(netlist), str(args.testbench)],
             args.work / "compile.log", args.timeout)
         plusargs = ["+tlast_with_tvalid"] if args.tlast_with_tvalid else []
         if args.stitched:

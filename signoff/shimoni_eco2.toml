@@ -1,0 +1,143 @@
+include = "signoff/shimoni.limits.toml"
+design = "build/eco2/source/design.json"
+
+# Release 2.0 revision: FADE_COUNT added to the production revision's routed
+# layout (make eco2), from the patched RTL (make eco2-source). The base's build
+# folder under build/, pnr unless named.
+[vars]
+work = "pnr"
+
+# The patched RTL's own synthesis, for the equivalence check
+[files]
+synth = "build/$work/eco2/synth/results/sky130hd/shimoni/base/1_2_yosys.v"
+odb = "build/$work/eco2/results/sky130hd/shimoni/base/6_final.odb"
+gds = "build/$work/eco2/results/sky130hd/shimoni/base/6_final.gds"
+
+# Against the production revision's routed layout. The logic changes, and the
+# cells of the changed cones are replaced, so neither logic nor placement is
+# kept; scripts/check_eco_changes.py holds the moves of the other cells. The
+# read data bits above 15 that the production ID word kept at 0 or merged
+# into bit 28 become registers of their own.
+[frozen]
+start = "build/$work/eco/results/sky130hd/shimoni/base/6_final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_fade_counter.*", "u_apb_registers.u_fade_toggle_sync.*", "u_apb_registers.fade_seen*",
+          "u_apb_registers.fade_count*", "u_apb_registers.fade_sweep*",
+          "u_apb_registers.prdata[16]*", "u_apb_registers.prdata[17]*", "u_apb_registers.prdata[18]*",
+          "u_apb_registers.prdata[19]*", "u_apb_registers.prdata[20]*", "u_apb_registers.prdata[21]*",
+          "u_apb_registers.prdata[22]*", "u_apb_registers.prdata[23]*", "u_apb_registers.prdata[24]*",
+          "u_apb_registers.prdata[25]*", "u_apb_registers.prdata[26]*", "u_apb_registers.prdata[27]*",
+          "u_apb_registers.prdata[29]*", "u_apb_registers.prdata[30]*", "u_apb_registers.prdata[31]*"]
+reason = "the new registers are the only new clock sinks, on the existing leaf nets of their sections"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy with ANTENNAGATEAREA 0.06 on each input pin (make views)
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# Full load: power and drop from the workload's busy window, ten sweeps at
+# the sustained duty
+[power]
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# functional mode first, as the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/eco2/shimoni_eco2_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco2/shimoni_eco2_shift.sdc"]
+
+# The SRAM Liberty limits addr0, wmask0 and addr1 to 0.04 ns, below what any
+# sky130hd cell drives; these pins are held to the SDC's 1.0 ns instead.
+[[timing.macro_pin]]
+name = ["u_*/u_sram/addr0*", "u_*/u_sram/wmask0*", "u_*/u_sram/addr1*"]
+reason = "the kit's 0.04 ns input slew limit lies below what any cell drives"
+
+# FADE_COUNT's sweep number drives read data bits 31:16, so no output is
+# constant. Write data above bit 15 still reaches no register.
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+         "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+         "apb_pwdata[31]"]
+reason = "no writable register is wider than 16 bits"
+
+# Synthesis drops the angle registers' low bits that the quadrant fold and
+# the angle table keep at 0, so the bits that they feed have no proved match.
+[[retimed]]
+registers = ["u_cordic_base.z_stage*", "u_cordic_prev.z_stage*"]
+reason = "constant low bits of the CORDIC angle pipeline removed by synthesis"
+
+# Scan flops replace the plain ones after synthesis and the flow stitches the
+# chains, so the synthesised netlist has neither.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# Clock-domain crossings between clk and apb_clk, as the specification lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers/config_request*", "u_apb_registers/capture_request*"]
+reason = "configuration and capture request levels into two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers/config_threshold*", "u_apb_registers/config_scale*"]
+reason = "held while the request is up, loaded on the synchronised configuration request"
+
+# Synthesis merges the top bit of the Gray count with the binary count's.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control/config_acknowledge*", "u_core_control/reload_request*",
+        "u_core_control/capture_acknowledge*", "u_core_control/baseline_valid*",
+        "u_core_control/sweep_count*", "u_core_control/sweep_binary*"]
+reason = "acknowledge, reload and baseline levels, and the Gray-coded sweep count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control/gap_toggle*", "u_core_control/length_toggle*"]
+stages = 3
+reason = "error event toggles into three-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset/stage*"]
+to = ["u_apb_registers/u_core_reset_sync/*"]
+reason = "the core reset synchroniser's output level for the APB core-reset indicator"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fade_counter/publish_toggle*"]
+stages = 3
+reason = "fade count publish toggle into a three-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fade_counter/held_count*", "u_fade_counter/held_sweep*"]
+reason = "loaded only at a publish and held for at least 1,024 core cycles after it, and copied into FADE_COUNT one edge after the synchronised publish toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the flops directly, past the synchronisers"
+
+# The ECO adds, resizes or removes at most 3% of the production revision's
+# placed cells (fill, taps and decaps aside). Removed cells count, because the
+# changed cones are replaced rather than resized.
+[[goal]]
+figure = "eco2_change_pct"
+value = "(cells_added + cells_resized + cells_removed) * 100 / (placed_cells - cells_added + cells_removed)"
+max = 3
