@@ -473,16 +473,24 @@ Sign-off's mutant check passes its bars, and six mutants of its default draw
 survive it. No new run kills any of them. Four cannot change anything at the
 ports, and the other two only move a clock crossing by an edge or two inside a
 bound that the Shimoni-SE interface leaves open, so a run written to the
-documents cannot tell them from the design. We also simulated each of the six
-next to the unmutated RTL with the same random stimulus (sweeps of every
-length, TVALID gaps, early and late TLAST, core and APB resets in mid-traffic,
-and THRESHOLD, SCALE and capture writes) and compared every port in every
-cycle. Four seeds of 500,000 cycles each gave no difference for any of them,
-while 41 of the 44 caught mutants of the draw differed within 100,000 cycles of
-one seed. For 15, 17, 90 and 102 we added two seeds with APB resets placed
-right after configuration writes and two with a core reset every few hundred
-cycles. Only 102 differed there, as described below. That comparison bench
-reads sign-off's mutated netlist, so it is not kept in the repository.
+documents cannot tell them from the design. We also simulated each of the six next to the unmutated RTL with the same
+random stimulus and compared every output port before every edge of both
+clocks. The stimulus has sweeps of every length, TVALID gaps, early and late
+TLAST, core and APB resets in mid-traffic, and THRESHOLD, SCALE and capture
+writes. Four seeds of 500,000 cycles each gave no difference for any of the
+six, from an all-ones start and again from an all-zeros start, and neither
+did the netlist with no mutant on. With one seed of 100,000 cycles, 40 of the
+44 caught mutants of the draw differed. Mutants 1, 12 and 25 differed later
+in each of four seeds of 500,000 cycles, and 104 never did, because it acts
+only in test mode and the comparison holds ``test_mode`` at 0. For 15, 17, 90
+and 102 we added two seeds in which an APB reset follows half of the
+THRESHOLD and SCALE writes, and two with core resets 150 to 800 cycles apart.
+Only 102 differed there, as described below. The comparison is
+``scripts/mutant_compare.py`` with the testbench ``tests/compare_tb.sv``. It
+reads the mutated netlist from the out folder of a sign-off run that includes
+the mutant check, so it runs outside CI (for example with ``--mutants-dir
+build/signoff/function`` after ``make ci-function``). The figures above come
+from its run on the sign-off folder of run R9 (release 1.2).
 
 2, ``rtl/unwrapper.sv:67``, the clip constant 255 read as 247.
   The constant is used only when 8e + c reaches 256, which needs e = 31 and
@@ -547,9 +555,11 @@ reads sign-off's mutated netlist, so it is not kept in the repository.
   within 64 cycles of a write take the old or the new value, and puts the
   defaults in effect only 256 cycles after ``apb_rst_n`` rises, so the cases
   keep bin 0 of every measured sweep away from both. This was the difference
-  seen in the simulation above. A sweep whose bin 0 came 20 cycles after a
-  SCALE write, with an APB reset falling as the write ended, took the written
-  SCALE in the mutant and the old one in the design.
+  seen in the simulation above (seed 5 of the APB-reset profile). A SCALE
+  write was followed at once by an APB reset, and the next sweep's bin 0 came
+  six ``clk`` cycles after the write. Thirty-four edges after that bin 0, the
+  mutant's output had a strain of 15 where the design's had 0, with the same
+  quality.
 
 Not covered
 ===========
