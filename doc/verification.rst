@@ -561,6 +561,86 @@ from its run on the sign-off folder of run R9 (release 1.2).
   mutant's output had a strain of 15 where the design's had 0, with the same
   quality.
 
+Release 2.0 revision
+====================
+
+The release 2.0 revision (``shimoni_eco2``) is verified with the same
+testbench, model and generator, changed by ``eco/fade_count.patch``.
+``make eco2-source`` applies the patch to a copy under ``build/eco2/source``
+and generates the revision's cases there, and the revision's ``design.json``
+in that copy points sign-off at them. The frozen files and the cases in
+``tests/cases`` stay as they are.
+
+The model gives every sweep its fade count, its sweep number and whether it
+publishes. The generator expects ID 0x53480200 and PSLVERR on a write to
+0x18, and it adds a FADE_COUNT read after every publish of every run, in a
+free stretch of the bus so that no existing transfer moves. A read near a
+copy is checked as the old or the new word, never a mix. The 17 cases hold
+237 FADE_COUNT reads, 47 of them old or new. New traffic is added at the end
+of four runs, so the bench keeps its twelve runs:
+
+===========  ==============================================================
+run          added for FADE_COUNT
+===========  ==============================================================
+fades        back-to-back sweeps with 0, 682, 1,024, 341 and 1,023 fades;
+             SWEEP_COUNT and FADE_COUNT read right after each TLAST; a
+             capture sweep and gap, late-TLAST (bin 1023 without TLAST, idle
+             cycles, then TLAST), early-TLAST and overlong sweeps between
+             measurement sweeps; THRESHOLD written mid-sweep; a sweep before
+             any baseline
+core_reset   core resets in mid-sweep, 8 cycles after TLAST (before the
+             publish), 2 cycles after it, and at the 4-cycle minimum, each
+             followed by a read in the first APB cycle after it
+apb_reset    an APB reset in mid-sweep and one that swallows a publish,
+             FADE_COUNT checked at 0 until the next publish
+precision    bursts of one-beat sweeps right after a clean TLAST, so that the
+             published numbers reach 0x7FFF and 0x8000
+===========  ==============================================================
+
+The RTL assertion in ``shimoni.sv`` that every sweep-number load and every
+publish falls on an edge that the unwrap gate passes is live in every run.
+
+Sign-off's function checks on the revision (``signoff run
+signoff/shimoni_eco2.toml --only design,bench,coverage,mutants -j 4``, folder
+``build/signoff/eco2_function_r3``) pass design, bench (12 runs, 4.3 s of RTL
+simulation) and coverage (lines 100%, 567 of 567; branches 99.2%, 253 of 255,
+the same two branches as release 1.2). The mutant check fails its bar over
+all modules: 25 of 30 caught, 83.3% against 85%. The control draw passes, 17
+of 20. The miss stands in ``signoff/pending``.
+
+The patch moves the draw, so the revision's numbers differ from release
+1.2's. Survivors 2, 15, 17, 28 (27 in release 1.2), 90 and 104 (102 in
+release 1.2) are release 1.2's survivors, and the reasons above hold for the
+revision. The fade counter adds nothing that they reach: its registers load
+only with a valid beat or a publish, apart from ``number_load``, which is
+reset and follows a valid beat. Two survivors are new:
+
+19, ``rtl/clock_gate.sv:9``, the test pin of the arith section's clock gate stuck at 1.
+  The gate then passes every edge. Every register behind it loads only with
+  its stage's valid bit, and every valid bit has its own reset, so an extra
+  edge loads nothing. No output changes.
+
+92, ``rtl/synchroniser.sv:15``, stage 1 of the fade toggle's synchroniser inverted.
+  The synchronised toggle is then the inverse of the design's. ``fade_seen``
+  follows it on every edge, so each later change of the core's toggle still
+  gives exactly one copy, on the same edge as in the design. The one change
+  that the inversion adds comes as the synchroniser fills after an APB
+  reset, inside the four settle edges in which toggle changes are ignored.
+
+Mutant 93 (``number_load`` stuck at 1) survived the first version of the
+cases, and the one-beat sweeps of the precision run were added to catch it.
+We also ran ``scripts/mutant_compare.py`` on the eight survivors of the first
+function run (2, 15, 17, 19, 28, 90, 92, 104), with the revision's RTL as the
+reference: four seeds of 500,000 cycles of the mixed profile each, and the
+netlist with no mutant on as control. None differed
+(``build/mutant_compare_eco2``).
+
+A function run started while ``make eco2-source`` was replacing the copy
+read release 1.2's cases for part of its mutant runs, so three mutants were
+counted as caught on a wrong ID (folder ``eco2_function_r2``, discarded).
+``make eco2-source`` now builds the copy beside the old one, swaps it in
+whole, and runs only when an input has changed.
+
 Not covered
 ===========
 
