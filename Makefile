@@ -32,7 +32,7 @@ TOOLS = $(shell yosys -V; $(OPENROAD) -version)
 SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|ADDER|ADDITIONAL_LIBS)
 SETTINGS = ^[^\#]
 
-.PHONY: all sram-views synth floorplan place place-gp cts grt route final timing ci ci-function ci-flow ci-checks \
+.PHONY: all sram-views synth floorplan place place-gp cts grt route final timing ci ci-function ci-eco2 ci-flow ci-checks \
   triage picture layout-picture signoff signoff-scripts signoff-checks signoff-clock-report clean
 
 all: place
@@ -133,7 +133,7 @@ triage: place
 CI_WORK = build/ci
 CI_ODB = $(CI_WORK)/results/sky130hd/shimoni/base/3_3_place_gp.odb
 
-ci: ci-function ci-flow
+ci: ci-function ci-flow ci-eco2
 
 # model self-test, committed cases against a fresh generation, then sign-off's
 # lock, design, bench, coverage and mutant checks
@@ -143,6 +143,13 @@ ci-function: sram-views
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/shimoni.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out build/signoff/function | tee build/signoff/function.log
+
+# the release 2.0 revision's patched copy: sign-off's design and bench checks
+ci-eco2:
+	$(MAKE) --no-print-directory eco2-source
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/shimoni_eco2.toml --only design,bench -j $(NUM_CORES) \
+	  --out build/signoff/eco2_function | tee build/signoff/eco2_function.log
 
 ci-flow:
 	rm -rf $(CI_WORK)
@@ -173,37 +180,120 @@ layout-picture: final
 	IMAGE_WIDTH=1200 $(OPENROAD) -no_splash -exit flow/save_image.tcl
 	convert build/shimoni_layout.png -resize 800x -colors 32 doc/images/layout.png
 
-# Sign-off of both revisions from a clean checkout: the base that
-# signoff/shimoni.toml names under [files], built to GDS, then the ECO
-# revision on its routed database (eco/eco.mk), each with the project's own
-# checks and hand-off views.
-# The simulation checks run beside the sign-off command, and the clock report
-# after it, because it reads sign-off's parasitics. Every check runs even when
-# one before it fails.
+# Sign-off of the three revisions from a clean checkout: the base that
+# signoff/shimoni.toml names under [files], built to GDS, the production ECO
+# on its routed database (eco/eco.mk) and the release 2.0 ECO on the
+# production revision's (eco/eco2.mk), each with the project's own checks and
+# hand-off views.
+#
+# Each ECO starts as soon as a sign-off run of the parasitics check alone has
+# written the SPEF of its start layout. That SPEF equals the whole sign-off's
+# line for line but for *DATE. The whole sign-off, the checks and the views of
+# a revision then run beside the next ECO, within the machine's 15 cores. A
+# step that fails does not stop the others; only the steps that need its
+# database or SPEF are left out, and the target then fails. Every step logs
+# to build/signoff.
 SIGNOFF_WORK ?= build/pnr
 SIGNOFF_RESULTS = $(SIGNOFF_WORK)/results/sky130hd/shimoni/base
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_SPEF_OUT = $(SIGNOFF_OUT)_spef
 SIGNOFF_CHECKS = $(SIGNOFF_WORK)/checks
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
 
+# start SPEF of each ECO (eco/eco.mk, eco/eco2.mk)
+ECO_SPEF_DIR = $(SIGNOFF_SPEF_OUT)/parasitics
+ECO_SPEF_OUT = $(ECO_SIGNOFF_OUT)_spef
+ECO2_SPEF_DIR = $(ECO_SPEF_OUT)/parasitics
+
+# cores, beside the stages' 8 (6 for the release 2.0 ECO)
+SIGNOFF_JOBS = 4
+SPEF_JOBS = 6
+CHECK_THREADS = 2
+
+.PHONY: signoff-spef signoff-eco-spef signoff-base
+
+# The release 2.0 ECO's synthesis runs beside the base's stages. Both copy the
+# SRAM views into build/views in place, so the two copies are made first, one
+# after the other, and neither sub-make rewrites a view that a stage is
+# reading.
 signoff:
-	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) final
 	mkdir -p $(dir $(SIGNOFF_OUT)) $(SIGNOFF_CHECKS)
-	status=0; \
+	rm -f $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log
+	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) sram-views
+	$(MAKE) --no-print-directory WORK=$(ECO2_SYNTH) sram-views
+	failed=; skipped=; base= views= checks= eco=; \
+	recorded() { \
+	  until grep -q '^SIGNOFF ' $$1 2>/dev/null || ! kill -0 $$2 2>/dev/null; do sleep 30; done; \
+	}; \
+	$(MAKE) --no-print-directory eco2-synth > $(ECO2_SIGNOFF_OUT).synth.log 2>&1 & \
+	synth=$$!; \
+	if ! $(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) final; then \
+	  wait $$synth; \
+	  exit 1; \
+	fi; \
+	\
 	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-checks > $(SIGNOFF_OUT).checks.log 2>&1 & \
 	checks=$$!; \
-	$(SIGNOFF) run signoff/shimoni.toml -D work=$(notdir $(SIGNOFF_WORK)) -j $(NUM_CORES) \
-	  --out $(SIGNOFF_OUT) --record \
-	  > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -j 2 NUM_CORES=1 views > $(SIGNOFF_OUT).views.log 2>&1 & \
+	views=$$!; \
+	$(MAKE) --no-print-directory signoff-spef && spef=yes || { spef=no; failed="$$failed signoff-spef"; }; \
+	$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_OUT).base.log 2>&1 & \
+	base=$$!; \
+	\
+	if [ $$spef = yes ] && $(MAKE) --no-print-directory eco > $(ECO_SIGNOFF_OUT).layout.log 2>&1; then \
+	  ( recorded $(SIGNOFF_OUT).log $$base; $(MAKE) --no-print-directory signoff-eco ) \
+	    > $(SIGNOFF_OUT).eco.log 2>&1 & \
+	  eco=$$!; \
+	  $(MAKE) --no-print-directory signoff-eco-spef && spef=yes || { spef=no; failed="$$failed signoff-eco-spef"; }; \
+	elif [ $$spef = yes ]; then \
+	  spef=no; failed="$$failed eco"; skipped="$$skipped signoff-eco"; \
+	else \
+	  skipped="$$skipped eco signoff-eco"; \
+	fi; \
+	wait $$synth || failed="$$failed eco2-synth"; \
+	\
+	if [ $$spef = yes ] && $(MAKE) --no-print-directory eco2 > $(ECO2_SIGNOFF_OUT).layout.log 2>&1; then \
+	  recorded $(ECO_SIGNOFF_OUT).log $$eco; \
+	  $(MAKE) --no-print-directory signoff-eco2 > $(SIGNOFF_OUT).eco2.log 2>&1 || failed="$$failed signoff-eco2"; \
+	elif [ $$spef = yes ]; then \
+	  failed="$$failed eco2"; skipped="$$skipped signoff-eco2"; \
+	else \
+	  skipped="$$skipped eco2 signoff-eco2"; \
+	fi; \
+	\
+	wait $$base || failed="$$failed signoff-base"; \
+	wait $$views || failed="$$failed views"; \
+	wait $$checks || failed="$$failed signoff-checks"; \
+	[ -z "$$eco" ] || wait $$eco || failed="$$failed signoff-eco"; \
+	for log in base views checks eco eco2; do \
+	  [ ! -f $(SIGNOFF_OUT).$$log.log ] || cat $(SIGNOFF_OUT).$$log.log; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "signoff: failed:$$failed; not run:$${skipped:- none} (logs in $(dir $(SIGNOFF_OUT)))"; \
+	  exit 1; \
+	fi
+
+# a run of the parasitics check alone, for the SPEF that the next ECO reads
+signoff-spef:
+	mkdir -p $(dir $(SIGNOFF_SPEF_OUT))
+	$(SIGNOFF) run signoff/shimoni.toml -D work=$(notdir $(SIGNOFF_WORK)) --only parasitics \
+	  -j $(SPEF_JOBS) --out $(SIGNOFF_SPEF_OUT) > $(SIGNOFF_SPEF_OUT).log 2>&1
+	grep '^PASS  parasitics' $(SIGNOFF_SPEF_OUT).log
+
+signoff-eco-spef:
+	mkdir -p $(dir $(ECO_SPEF_OUT))
+	$(SIGNOFF) run signoff/shimoni_eco.toml -D work=$(notdir $(SIGNOFF_WORK)) --only parasitics \
+	  -j $(SPEF_JOBS) --out $(ECO_SPEF_OUT) > $(ECO_SPEF_OUT).log 2>&1
+	grep '^PASS  parasitics' $(ECO_SPEF_OUT).log
+
+# the base's sign-off, then the clock report on its parasitics
+signoff-base:
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	status=0; \
+	$(SIGNOFF) run signoff/shimoni.toml -D work=$(notdir $(SIGNOFF_WORK)) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT) --record > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 40 $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_OUT).eco.log 2>&1 & \
-	eco=$$!; \
-	$(MAKE) --no-print-directory WORK=$(SIGNOFF_WORK) signoff-clock-report || status=1; \
-	$(MAKE) --no-print-directory -j 2 NUM_CORES=1 views || status=1; \
-	wait $$checks || status=1; \
-	cat $(SIGNOFF_OUT).checks.log; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_OUT).eco.log; \
+	$(MAKE) --no-print-directory signoff-clock-report || status=1; \
 	exit $$status
 
 # the project's checks of the routed database, one after the other
@@ -221,13 +311,15 @@ signoff-checks:
 	$(PYTHON) scripts/four_state_reset.py $(FINAL_ODB) --stitched --work $(SIGNOFF_CHECKS)/four_state \
 	  || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(SIGNOFF_CHECKS)/scan_shift || status=1; \
-	$(PYTHON) scripts/idle_power.py $(FINAL_ODB) --work $(SIGNOFF_CHECKS)/idle_power || status=1; \
+	$(PYTHON) scripts/idle_power.py $(FINAL_ODB) --work $(SIGNOFF_CHECKS)/idle_power \
+	  --threads $(CHECK_THREADS) || status=1; \
 	exit $$status
 
 include flow/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco2_signoff.mk
 
 clean:
 	rm -rf $(WORK)

@@ -34,8 +34,9 @@ eco:
 	  -- $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO_WORK)) do-gds
 
-# Sign-off of the revision, then the project's checks on it. The simulation
-# checks run beside the sign-off command, the rest after it.
+# Sign-off of the revision and the project's checks on it. The checks and the
+# views run beside the sign-off command, the clock report after it, because it
+# reads sign-off's parasitics.
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 ECO_ODB = $(ECO_RESULTS)/6_final.odb
 ECO_CHECKS = $(ECO_WORK)/checks
@@ -47,22 +48,26 @@ signoff-eco: eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-eco-checks > $(ECO_SIGNOFF_OUT).checks.log 2>&1 & \
 	checks=$$!; \
-	$(SIGNOFF) run signoff/shimoni_eco.toml -D work=$(notdir $(SIGNOFF_WORK)) -j $(NUM_CORES) \
+	$(MAKE) --no-print-directory -j 2 NUM_CORES=1 views-eco > $(ECO_SIGNOFF_OUT).views.log 2>&1 & \
+	views=$$!; \
+	$(SIGNOFF) run signoff/shimoni_eco.toml -D work=$(notdir $(SIGNOFF_WORK)) -j $(SIGNOFF_JOBS) \
 	  --out $(ECO_SIGNOFF_OUT) --record > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 40 $(ECO_SIGNOFF_OUT).log; \
-	$(PYTHON) scripts/check_eco_sdc.py --config signoff/shimoni_eco.toml --db $(ECO_ODB) || status=1; \
-	$(OPENROAD) -python -no_splash -exit scripts/check_eco_changes.py --base $(FINAL_ODB) \
-	  --eco $(ECO_ODB) || status=1; \
-	$(OPENROAD) -python -no_splash -exit scripts/hold_buffers.py --db $(ECO_ODB) || status=1; \
 	$(PYTHON) scripts/clock_report.py --db $(ECO_ODB) --spef-dir $(ECO_SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) --no-print-directory -j 2 NUM_CORES=1 views-eco || status=1; \
+	wait $$views || status=1; \
+	cat $(ECO_SIGNOFF_OUT).views.log; \
 	wait $$checks || status=1; \
 	cat $(ECO_SIGNOFF_OUT).checks.log; \
 	exit $$status
 
 signoff-eco-checks:
 	status=0; \
+	$(PYTHON) scripts/check_eco_sdc.py --config signoff/shimoni_eco.toml --db $(ECO_ODB) || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_eco_changes.py --base $(FINAL_ODB) \
+	  --eco $(ECO_ODB) || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/hold_buffers.py --db $(ECO_ODB) || status=1; \
 	$(PYTHON) scripts/four_state_reset.py $(ECO_ODB) --stitched --work $(ECO_CHECKS)/four_state || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(ECO_ODB) --work $(ECO_CHECKS)/scan_shift || status=1; \
-	$(PYTHON) scripts/idle_power.py $(ECO_ODB) --work $(ECO_CHECKS)/idle_power || status=1; \
+	$(PYTHON) scripts/idle_power.py $(ECO_ODB) --work $(ECO_CHECKS)/idle_power \
+	  --threads $(CHECK_THREADS) || status=1; \
 	exit $$status

@@ -20,7 +20,7 @@ signoff-eco2: eco2
 	status=0; \
 	$(MAKE) --no-print-directory signoff-eco2-checks > $(ECO2_SIGNOFF_OUT).checks.log 2>&1 & \
 	checks=$$!; \
-	$(SIGNOFF) run signoff/shimoni_eco2.toml -D work=$(notdir $(SIGNOFF_WORK)) -j $(NUM_CORES) \
+	$(SIGNOFF) run signoff/shimoni_eco2.toml -D work=$(notdir $(SIGNOFF_WORK)) -j $(SIGNOFF_JOBS) \
 	  --out $(ECO2_SIGNOFF_OUT) --record > $(ECO2_SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 40 $(ECO2_SIGNOFF_OUT).log; \
 	$(PYTHON) scripts/check_eco_sdc.py --config signoff/shimoni_eco2.toml --db $(ECO2_ODB) \
@@ -35,11 +35,13 @@ signoff-eco2: eco2
 	cat $(ECO2_SIGNOFF_OUT).checks.log; \
 	exit $$status
 
-# The four-state run reads the ID word from the revision's own testbench.
+# The four-state and idle-power runs use the revision's own testbench and cases.
 signoff-eco2-checks:
 	status=0; \
 	$(PYTHON) scripts/four_state_reset.py $(ECO2_ODB) --stitched \
 	  --testbench $(ECO2_SOURCE)/tests/four_state_tb.v --work $(ECO2_CHECKS)/four_state || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(ECO2_ODB) --work $(ECO2_CHECKS)/scan_shift || status=1; \
-	$(PYTHON) scripts/idle_power.py $(ECO2_ODB) --work $(ECO2_CHECKS)/idle_power || status=1; \
+	$(PYTHON) scripts/idle_power.py $(ECO2_ODB) --work $(ECO2_CHECKS)/idle_power \
+	  --testbench $(ECO2_SOURCE)/tb/shimoni_tb.sv --case $(ECO2_SOURCE)/tests/cases/workload \
+	  --sdc constraints/eco2/shimoni_eco2_func.sdc --threads $(CHECK_THREADS) || status=1; \
 	exit $$status

@@ -224,7 +224,7 @@ def prepare_netlist(design, work, timeout, threads):
 
 
 # Gate-level run of the workload
-def simulate(netlist, work, timeout):
+def simulate(netlist, testbench, work, timeout):
     dump_module = work / "dump.v"
     vcd = (work / "workload.vcd").resolve()
     dump_module.write_text(DUMP_MODULE.format(vcd=vcd))
@@ -234,7 +234,7 @@ def simulate(netlist, work, timeout):
     run([tool("iverilog"), "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1",
          "-s", "shimoni_tb", "-s", "idle_power_dump", "-o", str(image.resolve())]
         + [str(path) for path in CELL_MODELS]
-        + [str(SRAM_MODEL), str(netlist.resolve()), str(TESTBENCH), str(dump_module.resolve())],
+        + [str(SRAM_MODEL), str(netlist.resolve()), str(testbench), str(dump_module.resolve())],
         work / "compile.log", timeout)
 
     # Cells switch without delay and flops 1 ns after their edge, so the
@@ -558,6 +558,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=3 * 3600,
                         help="seconds for each tool run")
     parser.add_argument("--threads", type=int, default=4)
+    # the release 2.0 revision runs its own patched testbench and cases
+    parser.add_argument("--testbench", type=Path, default=TESTBENCH)
+    parser.add_argument("--case", type=Path, default=CASE, help="the workload's case folder")
     parser.add_argument("--idle-window", choices=["idle", "busy"], default="idle",
                         help="bench window that gives the idle figure; busy makes the check fail")
     args = parser.parse_args()
@@ -568,13 +571,14 @@ def main():
         args.work.mkdir(parents=True, exist_ok=True)
         design, sdc = args.design.resolve(), args.sdc.resolve()
         spef = args.spef.resolve() if args.spef else None
-        for path in CELL_MODELS + [CELL_LIBERTY, SRAM_LIBERTY, SRAM_LEF, SRAM_MODEL, TESTBENCH,
-                                   CASE / "expect.hex", design, sdc] + ([spef] if spef else []):
+        testbench, case = args.testbench.resolve(), args.case.resolve()
+        for path in CELL_MODELS + [CELL_LIBERTY, SRAM_LIBERTY, SRAM_LEF, SRAM_MODEL, testbench,
+                                   case / "expect.hex", design, sdc] + ([spef] if spef else []):
             if not Path(path).is_file():
                 raise CheckError(f"no such file {path}")
 
         database, netlist, pins = prepare_netlist(design, args.work, args.timeout, 1)
-        vcd, figures, period_ns, seconds = simulate(netlist, args.work, args.timeout)
+        vcd, figures, period_ns, seconds = simulate(netlist, testbench, args.work, args.timeout)
 
         idle_from = "busy" if args.idle_window == "busy" else "idle"
         windows = [Window("busy", figures["busy_start_ns"], figures["busy_end_ns"],
@@ -584,9 +588,9 @@ def main():
         for window in windows:
             window.path.unlink(missing_ok=True)
         ticks_per_ns, pin_count, pin_total, edges, wrong = cut_dump(
-            vcd, windows, pins, expected_beats(CASE), period_ns)
+            vcd, windows, pins, expected_beats(case), period_ns)
         if wrong:
-            raise CheckError(f"the netlist's output stream differs from {CASE.relative_to(ROOT)}"
+            raise CheckError(f"the netlist's output stream differs from {case}"
                              f"/expect.hex in {len(wrong)} of {edges} cycles, first at cycle {wrong[0]}")
         # the raw dump is as large as the cut ones and is not read again
         vcd.unlink()
