@@ -35,6 +35,18 @@ note](doc/release.rst)).
   over 1.0 ns, the frozen layout unchanged, 1.52% of the instances changed.
   Clock insertion 2.879 - 3.396 ns at ss, skew 0.516 ns.
 
+Release 2.0 is in preparation and not signed off. It adds FADE_COUNT, the
+number of faded bins of each sweep, to the production revision as a
+functional ECO on its routed layout, the revision `shimoni_eco2` (ID
+0x53480200; the Shimoni-SE interface, Fade count). Its RTL, model, cases and
+testbench are a patch (`eco/fade_count.patch`) that `make eco2-source`
+applies to a copy, so the frozen design is unchanged. On that copy
+sign-off's design, bench and coverage checks pass, and the mutant check
+misses its bar over all modules by one mutant (25 of 30, 85% needed), with
+five survivors that change no output; the miss stands in
+[signoff/pending](signoff/pending) ([F1](runs/f1.rst)). The ECO script
+(`make eco2`) is not finished, and no layout of the revision is signed off.
+
 The clock insertion delay, open in release 1.1 at 3.515 and 3.527 ns, is
 met on both revisions by the rebuilt clock tree ([C8](runs/c8.rst), design
 review F12 to F14), and has left [signoff/pending](signoff/pending).
@@ -112,7 +124,7 @@ that its section gate passes (finding R15).
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator, power grid |
 | `scripts/` | the project's own checks on the layout (floorplan, clock tree, hold buffers, idle power, four-state reset, scan shift, ECO constraints and changes, hand-off views) and timing triage |
-| `eco/` | the production ECO on the routed base (`make eco`) |
+| `eco/` | the production ECO on the routed base (`make eco`), and the release 2.0 revision: its patch (`fade_count.patch`) and its ECO on the production layout (`make eco2`) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | table of runs and records |
@@ -125,7 +137,9 @@ The test command, which CI runs, is
 
 It runs the model's self-test, checks the committed cases against a fresh
 generation, runs `signoff run signoff/shimoni.toml --only
-lock,design,bench,coverage,mutants`, and then the flow from a clean build
+lock,design,bench,coverage,mutants` and, on the release 2.0 copy that
+`make eco2-source` builds, `signoff run signoff/shimoni_eco2.toml --only
+design,bench`, and then the flow from a clean build
 folder through global placement with the early sign-off (`signoff run
 --early`), the flow's own constraint checks and the floorplan check. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make
@@ -134,7 +148,7 @@ picture`, `make layout-picture` (of `WORK`, by default `build/flow`; `WORK=build
 sign-off build). Stages rerun when the content of their
 inputs changes.
 
-The sign-off of both revisions is
+The sign-off of the three revisions is
 
     make signoff
 
@@ -146,11 +160,17 @@ skew and gated flops, with sign-off's parasitics), `scripts/hold_buffers.py`,
 `scripts/idle_power.py`, `scripts/four_state_reset.py` and
 `scripts/scan_shift.py`, and `make views` writes the hand-off views under
 `build/handoff/shimoni` and checks them against each other
-(`scripts/check_views.py`). Once the base's parasitics exist, `make
+(`scripts/check_views.py`). A sign-off run of the parasitics check alone
+(`make signoff-spef`) writes the base's SPEF within minutes, equal to the
+whole run's but for its date line, and the ECO starts from it while the
+base's sign-off and checks go on beside it. `make
 signoff-eco` runs the ECO on the routed base (`make eco`), signs the revision
 off with `signoff/shimoni_eco.toml --record`, runs `scripts/check_eco_sdc.py`,
 `scripts/check_eco_changes.py` and the same checks on it, and writes its views
-under `build/handoff/shimoni_eco`. Every check runs even when one before it
+under `build/handoff/shimoni_eco`. In the same way `make signoff-eco-spef`
+gives the production layout's SPEF, and `make signoff-eco2` builds the
+release 2.0 revision on it (`make eco2`), signs it off with
+`signoff/shimoni_eco2.toml --record` and runs its checks. Every check runs even when one before it
 fails, and the target fails if any did. For a release, `signoff run
 signoff/shimoni.toml --release` and `signoff run signoff/shimoni_eco.toml
 --release` (each with its own `--out`) apply the release bars to the same
