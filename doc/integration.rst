@@ -180,8 +180,8 @@ chain    clock        flops       ports
 =======  ===========  ==========  ======================================
 
 The chain lengths are from runs R2, R4, R5, R7, R8 and E5 (``scripts/scan_shift.py``).
-In the release 2.0 revision chain 8 is planned at 158 flops, and the 56 new
-``clk`` flops join a chain that passes the unwrapper.
+In the release 2.0 revision chain 8 is planned at 173 flops, and the 56 new
+``clk`` flops join chain 5, which passes the unwrapper (540 flops).
 ``scan_in[i]`` enters chain i and ``scan_out[i]`` leaves it. Every chain
 shifts on the rising edge and needs no lockup latch, because no chain mixes
 clocks. The order of the flops is in ``scan_chains.tsv`` beside the database.

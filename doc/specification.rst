@@ -1098,10 +1098,14 @@ number (16), holding register (27),                ``unwrap`` gate, on that    b
 publish toggle, number-copy flag                   section's leaf buffers      unwrapper
 ``u_apb_registers``: toggle synchroniser    31     ``apb_clk``, on its         8
 (3), last toggle seen, FADE_COUNT (27)             existing leaves
+``u_apb_registers``: read data bits 16 to   15     ``apb_clk``, on its         8
+31 (the base merges the constant ID bits           existing leaves
+into one flop)
 ==========================================  =====  ==========================  ==================
 
 The new core flops are scan flops on a ``clk`` chain next to the unwrapper,
-and the new APB flops join chain 8, which grows from 127 to 158 flops. No
+and the new APB flops join chain 8, which grows from 127 to 173 flops. In the ECO script as it stands, the 56
+``clk`` flops join chain 5, which grows from 484 to 540. No
 chain may end on a synchroniser's first stage, and ``u_fade_toggle_sync``
 adds one. The new flops are the only new clock sinks, so the ``[frozen]``
 table keeps ``clock_tree`` with the new flops as its stated exception.
@@ -1122,10 +1126,10 @@ None of this has been built or signed off yet. The figures below are planned.
 ===================================  ===========================================  ==================
 figure                               plan                                         limit
 ===================================  ===========================================  ==================
-flops behind a clock gate            3,761 of 4,084 (92.1%), from E5's 3,705 of   at least 90%
-                                     3,997 with 56 gated and 31 ungated flops
+flops behind a clock gate            3,761 of 4,099 (91.8%), from E5's 3,705 of   at least 90%
+                                     3,997 with 56 gated and 46 ungated flops
                                      added
-changed cells                        87 flops with their logic, and the rebuilt   3%, about 2,390
+changed cells                        102 flops with their logic and the rebuilt   3%, about 2,390
                                      cones                                        of E5's 79,690
 clock insertion and skew at ss       measured again by the clock report           3.5 ns, 0.6 ns
 ===================================  ===========================================  ==================
