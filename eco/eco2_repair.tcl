@@ -211,7 +211,9 @@ puts $summary "nets routed again: [dict size $nets]"
 puts $summary [timing_summary "after repair, extracted, new nets without wires"]
 close $summary
 
-route_block repair
+# Two rounds of diodes at most, to keep the stage inside a working session;
+# sign-off judges what is left.
+route_block repair 2
 
 filler_placement $fill_cells
 global_connect

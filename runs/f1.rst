@@ -115,5 +115,48 @@ routed DEF unchanged, so it was left at 8.
 The release 2.0 ECO
 ===================
 
-The ECO in progress is recorded in the section below as it stands at the
-end of this session.
+``make eco2`` was run on R9's production layout (read-only, with the
+revision's build in a folder of its own, 6 threads). It has four stamped
+steps: the netlist edit, placement and routing of the new cells, repair on
+the extracted routing, and the GDS. The first two ran; the route was stopped
+in detailed routing, so the revision has no routed layout yet and its
+timing, layout and decks checks have not run.
+
+The netlist step takes the revision's own synthesis (``make eco2-synth``)
+and copies the cones that change onto the production layout::
+
+    eco2_netlist: layout cells removed: 429
+    eco2_netlist: apb: 46 flops on chain 8 ...
+    eco2_netlist: core: 56 flops on chain 5 ...
+    eco2_netlist: chain lengths after: 483 484 484 484 483 540 484 484 173
+    eco2_netlist: cells added 768, removed 429, nets added 768, nets changed 964
+
+The 102 new registers keep the names that synthesis gives them, and 18 kept
+registers get new cones (read data bits 0 to 15 and 28, PSLVERR). The new
+flops hang on existing leaf nets of ``clk_unwrap`` and ``apb_clk``, at most
+four new sinks on a leaf, and no clock-tree cell changes. The ten ID bits
+that were 0 were tied, and they get output buffers. Every other cell is
+locked while the new cells are placed, and ``check_placement`` is clean.
+Sign-off's logic checks on an earlier placement of this netlist passed size,
+structure, crossings, equivalence and frozen (``--only logic``; the rtl check
+was stopped before it finished).
+
+Two things went wrong in routing:
+
+* Incremental global routing (``global_route -end_incremental``) crashed with
+  a segmentation fault on these edits, repeatably on a small copy. The route
+  step therefore draws guides for the 964 changed nets itself (the box of
+  their pins on met1 to met4) and runs a full detailed route, and the repair
+  step extracts the routed layout instead of reading the production
+  sign-off's SPEF, which no longer matches the edited netlist.
+* The first route packed the new APB cells to 78 to 91% of their 50 um
+  windows and stopped at 8,040 violations after four iterations. The netlist
+  step now fills each 20 um window to at most 65% with new cells, moving a
+  cell to the nearest window with room (largest move 68 um). The second
+  route went 15,868, 7,004, 5,914 violations in its first iterations, where
+  the production ECO had 1,108, and was stopped at the end of the session.
+
+The route step must converge before the revision can be judged. The next
+attempt should give the router real global-route guides for the changed
+nets rather than pin boxes, so that it need not rip up the design around
+them.
