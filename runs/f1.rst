@@ -56,6 +56,14 @@ b377962, a clean clone with an empty HOME) passed in 24 minutes::
     PASS  bench        16 of 16 items passed, 17 s
     SIGNOFF PARTIAL shimoni_eco2 (not signed off): 2 passed
 
+``scripts/idle_power.py`` with the revision's testbench and workload case
+(``--testbench`` and ``--case`` into the copy) ran on the revision's
+synthesised database, unplaced and with ideal clocks, as a trial of the new
+options only: the gate-level output stream matched the case's expected beats
+in all 18,608 cycles, and the check passed at 3.3% (1.083 of 32.335 mW for
+the standard cells) in 5,817 s, 4,795 s of it in Icarus. This is not a
+figure of the revision's layout.
+
 Stage times of R9
 =================
 
