@@ -65,7 +65,7 @@
       "+test=fades",
       "+test=core_reset +then=first_cycle,reset_capture",
       "+test=apb_reset +then=odd_errors,both_resets",
-      "+test=protocol",
+      "+test=protocol +then=length_pairs",
       "+test=extremes",
       "+test=registers +then=test_mode",
       "+test=precision",

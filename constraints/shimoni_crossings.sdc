@@ -46,7 +46,9 @@ set_false_path -hold -from [get_clocks clk] \
 
 # sweep count, core to APB
 # Gray code, so one bit changes per sweep. The common bound keeps the skew
-# between bits below one APB period.
+# between bits below one APB period. A core reset clears many bits at once, and
+# the APB side masks the count while the core-reset level reads in reset, one
+# synchroniser flop ahead of the count.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] \
   -to [get_pins u_apb_registers/u_sweep_count_sync/*/D]
 # Asynchronous clocks, no hold relation.

@@ -383,7 +383,7 @@ capture request (level)           APB to core                  two-flop synchron
 capture acknowledge (level)       core to APB                  two-flop synchroniser
 baseline valid                    core to APB                  two-flop synchroniser
 gap and length error events       core to APB                  toggles, three-flop synchronisers
-sweep count (16 bits)             core to APB                  Gray code, two-flop synchronisers
+sweep count (16 bits)             core to APB                  Gray code, three-flop synchronisers
 core in reset (level)             core to APB                  two-flop synchroniser
 ``rst_n``, ``apb_rst_n``          pin to own domain            reset synchroniser
 ================================  ===========================  =============================================
@@ -424,8 +424,15 @@ reaches the APB side through logic in either mode. CORE_RESET therefore
 follows the core's own reset. It rises two or three ``apb_clk`` edges after
 ``rst_n`` falls, and falls two or three ``apb_clk`` edges after the second
 ``clk`` edge that follows the release of ``rst_n``. A capture request that is
-written before CORE_RESET rises is not refused. It stays, and the core serves
-it with the first complete sweep after its release.
+written before CORE_RESET rises is not refused. It stays, and the core captures
+on the first sweep whose bin 0 arrives at the fifth ``clk`` edge after
+``rst_n`` rises or later, and 64 ``clk`` cycles or more after the write.
+
+The sweep count crosses in Gray code, which changes one bit a sweep. A core
+reset clears many bits at once, and an ``apb_clk`` edge among their arrivals
+can take a mix of old and new bits. The count therefore has three flops, one
+more than the core-in-reset level, and SWEEP_COUNT reads 0 while CORE_RESET
+is 1. A mixed word then reaches the output only after CORE_RESET reads 1.
 
 The sticky error bits see events through toggles, and a toggle returns to 0 in
 a core reset. The APB side ignores a toggle change while CORE_RESET is 1 and
@@ -433,6 +440,13 @@ for the first four ``apb_clk`` edges after its own reset, and the core-in-reset
 level crosses in two flops against the toggles' three, so it is seen first. A
 reset of either side alone therefore never sets an error bit. A core reset
 alone leaves the bits as they were, and an APB reset alone clears them.
+
+A toggle change must stand for more than one ``apb_clk`` period to be seen, so
+the core changes each toggle at most once in three ``clk`` cycles (36.6 ns).
+Gap errors are always that far apart, because a new sweep must start between
+two of them. Length errors can come at every edge (a TLAST on each of two
+consecutive beats), and an error inside the spacing waits in a pending bit
+until the toggle may change again.
 
 Each reset pin must be held low for at least four cycles of its own clock,
 with that clock running: ``rst_n`` for 48.8 ns of ``clk`` and ``apb_rst_n`` for

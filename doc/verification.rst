@@ -31,10 +31,12 @@ zeroed would depend on one. Outputs are zero until a capture, so a correct
 case never hits it. The engine raises the same exception when the documents
 leave the result open, and the generator must then change the case:
 
-* a TLAST beat at the third or fourth ``clk`` edge after ``rst_n`` rises,
-  which may or may not end the dropping (beats at the first two edges are
-  ignored, and in test mode the pin releases the core at once, so there is
-  no open edge);
+* a TLAST beat at the third or fourth ``clk`` edge after ``rst_n`` rises.
+  The interface defines it (beats at the first two edges are ignored, so a
+  TLAST at the third ends the dropping), but a rise of ``rst_n`` close to an
+  edge can move the release by one edge, and the model keeps these two edges
+  open. In test mode the pin releases the core at once, so there is no open
+  edge;
 * a change of THRESHOLD or SCALE between two sweeps that start fewer than 30
   cycles apart, because a stage can then take the later sweep's copy.
 
@@ -161,8 +163,12 @@ must be faded. For a settings change it forks the engine at bin 0 of the
 sweep that should use the new values, replays that sweep with the old values,
 and requires different outputs, so the case proves that the core got the new
 values. The wrap run also compares its strains with the expected ramp, and the
-extremes run requires both saturation values among its outputs. Every size
-that depends on W is taken from the model, so the cases follow a change of W.
+extremes run requires both saturation values among its outputs. The
+length_pairs run requires the model's length errors to be exactly the pairs
+that it sends, and each kind of pair to leave no more than 2.5 ns of the APB
+period untried. The first check was seen to fail with an idle cycle inside
+each pair, and the second with no idle before the pairs. Every size that
+depends on W is taken from the model, so the cases follow a change of W.
 The wrap run was seen to fail against a model whose step 8 reads U' as signed,
 and the extremes run against a scaler that clips at -2^23 + 1 and with two
 turning sweeps fewer.
@@ -235,17 +241,18 @@ Runs
 ====
 
 Every case starts with ``rst_n`` low for 8 cycles and one TLAST beat at cycle
-16 that ends the dropping. Together the 17 cases take 243,946 cycles plus the
+16 that ends the dropping. Together the 18 cases take 250,431 cycles plus the
 drains, and the longest takes 23,549.
 
 Sign-off allows the bench twelve runs, so the five reset and test-mode cases
-do not get runs of their own. The testbench takes ``+then=a,b`` and replays
-those case folders after the one that ``+test`` names, in the same
-simulation: ``core_reset`` with ``first_cycle`` and ``reset_capture``,
-``apb_reset`` with ``odd_errors`` and ``both_resets``, and ``registers`` with
-``test_mode``. Each further case starts at the next 20 ns boundary with both
-clocks low and restarted, so it keeps the phase between the clocks that the
-generator assumes, and it begins with both resets like any other. An error
+and ``length_pairs`` do not get runs of their own. The testbench takes
+``+then=a,b`` and replays those case folders after the one that ``+test``
+names, in the same simulation: ``core_reset`` with ``first_cycle`` and
+``reset_capture``, ``apb_reset`` with ``odd_errors`` and ``both_resets``,
+``protocol`` with ``length_pairs``, and ``registers`` with ``test_mode``.
+Each further case starts at the next 20 ns boundary with both clocks low and
+restarted, so it keeps the phase between the clocks that the generator
+assumes, and it begins with both resets like any other. An error
 names its case, and a case whose files cannot be read ends the run.
 
 ==============  ========  ====================================================================
@@ -302,6 +309,14 @@ protocol        16,554    The fibre turns 0.35 turn a sweep, so the bins that an
                           a one-cycle TVALID gap after bin 500, and a five-cycle gap followed
                           by an early TLAST (only GAP_ERROR is set). STATUS after each, W1C of
                           each bit and a write of 0.
+length_pairs    6,485     Length errors on two consecutive edges, 32 times with the stream
+                          idle around them. The pair is two one-beat sweeps or, in every
+                          other trial, TLAST on bin 19 with a one-beat sweep right behind it.
+                          Before each pair LENGTH_ERROR is cleared and reads 0, and 90 and 130
+                          cycles after it (1.1 and 1.6 us) it must read 1. The idle before
+                          each pair moves its first error to a new delay after an ``apb_clk``
+                          edge, so the trials cover the APB period from 1.0 to 19.9 ns in
+                          steps of 1.2 ns at most.
 extremes        17,913    Full-scale corners in I and Q, zero samples and a zero baseline.
                           Regions that turn 0.45 turn a sweep in opposite senses build, over
                           ten sweeps, steps that saturate the scaler both ways at SCALE =
@@ -405,6 +420,11 @@ APB reset after one capture                                     apb_reset
 capture sweep with a protocol error                             capture
 beats after a TVALID gap                                        protocol, registers
 second configuration write during the handshake                 registers, apb_reset
+length errors on two consecutive edges, at every APB phase      length_pairs
+SWEEP_COUNT read as a core reset clears the count               assertion in
+                                                                ``apb_registers``;
+                                                                core_reset, apb_reset,
+                                                                registers
 ==============================================================  ======================
 
 Workload figures
@@ -465,6 +485,17 @@ memory select with ``enable_unwrap`` (or ``scan_en``). They fail in every run
 against a copy of the RTL whose unwrap enable closes eight cycles early. The
 gaps run adds bin 0 after long gaps, where a gate that opens late would lose
 the first access.
+
+A zero-delay simulation clears every bit of the Gray count at one instant, so
+it can't show a read of a mixed count after a core reset. The assertion in
+``apb_registers`` checks the timing instead. It marks a word that enters the
+count synchroniser by a step other than one or two sweeps forward, and
+requires that, when the word reaches the output, CORE_RESET delayed by one
+more ``apb_clk`` edge (the latest that the level can arrive) already reads 1
+and SWEEP_COUNT reads 0. It fires in the core_reset, apb_reset and registers
+runs against the RTL with a two-flop count synchroniser and no read mask.
+Because the simulated word is 0 after a reset, the check would not catch a
+design that had the third flop but lacked the mask.
 
 Mutant survivors
 ================
@@ -646,15 +677,15 @@ Not covered
 
 * The exact cycle at which a setting, a capture request or a status change
   crosses between the clocks. The cases keep 64 to 256 cycles away from it,
-  so the 40-cycle bound given in the interface (Where requests meet) is not
+  so the 64-cycle bound given in the interface (Where requests meet) is not
   tested at its edge.
 * A sticky error set in the same APB cycle as its W1C, and a read of
   SWEEP_COUNT while it changes.
 * SWEEP_COUNT wrapping past 65,535.
 * A settings change next to a sweep shorter than the pipeline, and sweeps of
   seven beats or fewer followed at once by another.
-* A TLAST beat at the third or fourth edge after ``rst_n`` rises, which the
-  documents leave open.
+* A TLAST beat at the third or fourth edge after ``rst_n`` rises. The
+  interface defines it, and the cases keep clear of it, as the model does.
 * An unwrap enable that closes two cycles early. Every run passes against a
   copy of the RTL with the unwrap section's last stage at 19 instead of 21,
   and neither assertion fires, because the held write still finds the gate

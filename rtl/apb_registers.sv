@@ -42,6 +42,7 @@ module apb_registers (
   localparam logic [7:0] AddressSweepCount = 8'h14;
 
   localparam int StatusLengthError = 3;
+  localparam int CountStages = 3;
   localparam int StatusGapError = 4;
 
   logic        config_acknowledge_sync;
@@ -65,6 +66,7 @@ module apb_registers (
   logic        core_reset;
   logic        capture_busy;
   logic [15:0] sweep_count_binary;
+  logic [15:0] sweep_count_read;
   logic [31:0] status;
   logic [31:0] read_value;
   logic        mapped;
@@ -139,7 +141,11 @@ module apb_registers (
     .q     (length_toggle_sync)
   );
 
-  synchroniser #(.Stages(2), .Width(16)) u_sweep_count_sync (
+  // The Gray count changes one bit a sweep, but a core reset clears many bits
+  // at once, and they can reach the first stage on either side of an apb_clk
+  // edge. The count takes one flop more than the core-reset level, and reads as
+  // 0 while CORE_RESET is seen, so that a mixed word is never read.
+  synchroniser #(.Stages(CountStages), .Width(16)) u_sweep_count_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (sweep_count),
@@ -154,6 +160,8 @@ module apb_registers (
     assign sweep_count_binary[i] = ^sweep_count_gray[15:i];
   end
 
+  assign sweep_count_read = core_reset ? '0 : sweep_count_binary;
+
   assign status = {27'd0, gap_error, length_error, core_reset, capture_busy, baseline_valid_sync};
 
   always_comb begin
@@ -162,7 +170,7 @@ module apb_registers (
       AddressThreshold:  read_value = {24'd0, threshold};
       AddressScale:      read_value = {16'd0, scale};
       AddressStatus:     read_value = status;
-      AddressSweepCount: read_value = {16'd0, sweep_count_binary};
+      AddressSweepCount: read_value = {16'd0, sweep_count_read};
       default:           read_value = '0;
     endcase
   end
@@ -282,6 +290,45 @@ module apb_registers (
       length_seen <= length_toggle_sync;
       gap_error <= gap_event || (gap_error && !(status_write && pwdata[StatusGapError]));
       length_error <= length_event || (length_error && !(status_write && pwdata[StatusLengthError]));
+    end
+  end
+
+  // Mixed count check. A step of the core's count that is not one or two
+  // sweeps forward comes from a core reset, and the first stage can take it as
+  // any mix of old and new bits, at the edge that takes it here. The core-reset
+  // level can reach its own first stage one edge later than here, so the word
+  // must not be readable before that later level reads in reset.
+  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+    for (int i = 0; i < 16; i++) begin
+      gray_to_binary[i] = ^(gray >> i);
+    end
+  endfunction
+
+  logic [15:0]            check_count;
+  logic [15:0]            check_step;
+  logic [CountStages-1:0] check_jump;
+  logic                   check_core_reset_late;
+
+  assign check_step = gray_to_binary(sweep_count) - gray_to_binary(check_count);
+
+  always_ff @(posedge clk) begin
+    check_count <= sweep_count;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_jump <= '0;
+      check_core_reset_late <= 1'b0;
+    end else begin
+      check_jump <= {check_jump[CountStages-2:0], check_step > 16'd2};
+      check_core_reset_late <= core_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_jump[CountStages-1]) begin
+      assert (check_core_reset_late && sweep_count_read == '0)
+        else $error("SWEEP_COUNT readable while a mixed count can stand in its synchroniser");
     end
   end
 

@@ -47,6 +47,10 @@ module core_control
   logic [15:0] sweep_binary;
   logic [15:0] sweep_binary_next;
 
+  logic        length_change;
+  logic        length_pending;
+  logic [1:0]  length_spacing;
+
   synchroniser #(.Stages(2)) u_config_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -120,14 +124,31 @@ module core_control
     end
   end
 
-  // Error event toggles
+  // Error event toggles. The APB side samples a toggle every 20 ns, so a
+  // change must stand for three clk cycles to be seen. Length errors can come
+  // on every edge, and one that comes sooner waits in length_pending. Gap
+  // errors are three cycles apart at least, because a new sweep must start
+  // between two of them.
+  assign length_change = (length_error || length_pending) && length_spacing == '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_toggle <= 1'b0;
       length_toggle <= 1'b0;
+      length_pending <= 1'b0;
+      length_spacing <= '0;
     end else begin
       gap_toggle <= gap_toggle ^ gap_error;
-      length_toggle <= length_toggle ^ length_error;
+      if (length_change) begin
+        length_toggle <= !length_toggle;
+        length_pending <= 1'b0;
+        length_spacing <= 2'd2;
+      end else begin
+        length_pending <= length_pending || length_error;
+        if (length_spacing != '0) begin
+          length_spacing <= length_spacing - 1'b1;
+        end
+      end
     end
   end
 

@@ -85,13 +85,18 @@ scheme = "qualified"
 from = ["u_apb_registers/config_threshold*", "u_apb_registers/config_scale*"]
 reason = "held while the request is up, loaded on the synchronised configuration request"
 
-# Synthesis merges the top bit of the Gray count with the binary count's.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_control/config_acknowledge*", "u_core_control/reload_request*",
-        "u_core_control/capture_acknowledge*", "u_core_control/baseline_valid*",
-        "u_core_control/sweep_count*", "u_core_control/sweep_binary*"]
-reason = "acknowledge, reload and baseline levels, and the Gray-coded sweep count"
+        "u_core_control/capture_acknowledge*", "u_core_control/baseline_valid*"]
+reason = "acknowledge, reload and baseline levels"
+
+# Synthesis merges the top bit of the Gray count with the binary count's.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control/sweep_count*", "u_core_control/sweep_binary*"]
+stages = 3
+reason = "the Gray-coded sweep count, one flop more than the core-reset level"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1083,6 +1083,66 @@ def protocol(run):
     run.read(SWEEP_COUNT, at=run.now - 100)
 
 
+def length_pairs(run):
+    start(run)
+    run.idle(100)
+
+    # Every trial clears LENGTH_ERROR and then sends length errors on two
+    # consecutive edges, either two one-beat sweeps or TLAST on bin 19 with a
+    # one-beat sweep right behind it. The idle before the pair sets the delay
+    # of its first error after an apb_clk edge, and the trials step that delay
+    # through the APB period, so that every phase of the two clocks is tried.
+    trials = 32
+    delays = defaultdict(list)
+    pairs = []
+    for n in range(trials):
+        lead = 19 if n % 2 else 0
+        run.write(STATUS, LENGTH_ERROR)
+        run.read(STATUS, at=run.now + 10)
+        run.idle(25)
+
+        target = APB_PERIOD * n / trials
+        wait = min(range(40), key=lambda idle: phase_distance(apb_delay(run.now + idle + lead), target))
+        run.idle(wait)
+        samples = [(run.rng.randint(-32768, 32767), run.rng.randint(-32768, 32767)) for _ in range(lead + 2)]
+        first = run.send(samples[:lead + 1])
+        run.send(samples[lead + 1:])
+        error = first + lead
+        delays[lead].append(apb_delay(error))
+        pairs += [error, error + 1]
+
+        run.read(STATUS, at=error + 90)
+        run.read(STATUS, at=error + 130)
+        run.idle(error + 140 - run.now)
+    run.read(SWEEP_COUNT)
+    run.idle(50)
+
+    spacing = APB_PERIOD * 2 / trials
+    for lead, found in delays.items():
+        found.sort()
+        widest = max(b - a for a, b in zip(found, found[1:] + [found[0] + APB_PERIOD]))
+        if widest > 2 * spacing:
+            raise CaseError(f"length_pairs: the pairs with TLAST on bin {lead} leave {widest:.2f} ns "
+                            "of the APB period untried")
+
+    def errors_in_pairs(simulation):
+        found = [cycle for cycle, kind, _ in simulation.engine.events if kind == "length_error"]
+        if found != pairs:
+            raise CaseError("length_pairs: the model's length errors are not the pairs sent")
+
+    run.checks.append(errors_in_pairs)
+
+
+def apb_delay(cycle):
+    """Time from the last apb_clk edge to the edge of a clk cycle, in ns."""
+    return (clk_time(cycle) - apb_time(0)) % APB_PERIOD
+
+
+def phase_distance(delay, target):
+    distance = abs(delay - target) % APB_PERIOD
+    return min(distance, APB_PERIOD - distance)
+
+
 def extremes(run):
     fibre = Fibre(run.rng, near=9000, far=3000)
     start(run)
@@ -1830,6 +1890,7 @@ RUNS = {
     "core_reset": (core_reset, 16),
     "apb_reset": (apb_reset, 17),
     "protocol": (protocol, 18),
+    "length_pairs": (length_pairs, 28),
     "extremes": (extremes, 19),
     "registers": (registers, 20),
     "precision": (precision, 21),
