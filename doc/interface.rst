@@ -100,6 +100,21 @@ on ``apb_clk``. It reads 1 from two or three ``apb_clk`` edges after ``rst_n``
 falls until two or three ``apb_clk`` edges after the core's release, which is
 the second ``clk`` edge after ``rst_n`` rises.
 
+CORE_RESET and BASELINE_VALID cross in two flops, and SWEEP_COUNT in three.
+Counting ``apb_clk`` edges from the first one after the change on the core
+side (``rst_n`` falling, the core's release, or edge E + 1 after the edge E
+that takes a TLAST), reads of CORE_RESET and BASELINE_VALID set up at the
+first two return the old value, the third either, and later ones the new
+value. A new SWEEP_COUNT is read one edge later: the first three return the
+old count, the fourth either, and later ones the new count. SWEEP_COUNT reads
+0 while CORE_RESET reads 1. An error bit is set for reads set up at the sixth
+``apb_clk`` edge after the ``clk`` edge that follows the offending beat (for a
+gap, the first idle cycle), or later, and may be at the fifth. A length error
+that follows another within two ``clk`` cycles is reported up to two ``clk``
+cycles later. After a good capture sweep whose TLAST is taken at edge E,
+CAPTURE_BUSY reads 0 in reads set up 240 ns or more after E, and never before
+BASELINE_VALID reads 1.
+
 Transfers and errors
 --------------------
 
@@ -138,7 +153,7 @@ sweep with a gap or length error publish nothing, and FADE_COUNT keeps its
 value. SWEEP_COUNT counts every sweep and moves first, so the host must pair
 a count with its sweep by SWEEP, not by the order of its reads. For example,
 after measurement sweep 7, a capture sweep (8) and measurement sweep 9,
-SWEEP_COUNT reads 9 while FADE_COUNT still shows sweep 7 for about 250 ns,
+SWEEP_COUNT reads 9 while FADE_COUNT still shows sweep 7 for about 230 ns,
 and then shows sweep 9. SWEEP wraps with SWEEP_COUNT.
 
 Let E be the ``clk`` edge that samples the TLAST beat of a measurement
@@ -151,7 +166,7 @@ value. So a read set up more than 320 ns after E returns the new count. For
 a host that polls this gives a simple rule. When a read of SWEEP_COUNT
 returns N, a read of FADE_COUNT set up 14 ``apb_clk`` cycles (280 ns) or more
 later returns the count of sweep N or of a later sweep, if sweep N was a
-measurement sweep.
+measurement sweep and no reset of either side came after it.
 
 FADE_COUNT reads 0 after either reset until the first count published after
 it has been copied. After a core reset that takes a capture and a
@@ -172,17 +187,17 @@ Where requests meet
    * - Capture requested while the core is in reset
      - PSLVERR, no effect, once CORE_RESET reads 1.
    * - Capture requested after ``rst_n`` falls and before CORE_RESET reads 1
-     - Accepted. The request stays, and the core captures on the first complete sweep after its release.
+     - Accepted. The request stays, and the core captures on the first sweep whose bin 0 arrives at the fifth ``clk`` edge after ``rst_n`` rises or later, and 64 ``clk`` cycles or more after the write.
    * - Capture requested, core reset before the capture sweep starts
-     - The request stays. The core captures on the first sweep after its release.
+     - The request stays. The core captures on the first sweep whose bin 0 arrives at the fifth ``clk`` edge after ``rst_n`` rises or later, and 64 ``clk`` cycles or more after the write.
    * - Capture sweep with a protocol error
      - BASELINE_VALID stays 0, CAPTURE_BUSY stays 1, and the next sweep captures again.
    * - APB reset while a capture is requested or running
-     - The request is withdrawn. A capture sweep that has started finishes, and sets BASELINE_VALID if it is good. No capture starts without a request.
+     - The request is withdrawn. A capture sweep that has started finishes, and sets BASELINE_VALID if it is good. No capture starts without a request. A request written after the reset gets a capture sweep of its own, which starts after the write.
    * - THRESHOLD or SCALE written mid-sweep
      - The sweep in progress keeps its settings. The new value applies from the first sweep whose bin 0 arrives 64 clk cycles or more after the write's access phase. A sweep starting sooner takes either the old or the new value, whole. A capture request has the same 64-cycle bound.
    * - Second write while the first is in transfer
-     - Both complete. The core gets the latest values in a later transfer, in effect from the first sweep that starts 256 clk cycles or more after the last write. Reads return the latest written.
+     - A write is in transfer when it comes less than 64 ``clk`` cycles after another write or after the release of either reset. Both complete. The core gets the latest values in a later transfer, in effect from the first sweep that starts 256 clk cycles or more after the last write. Reads return the latest written.
    * - Sticky error set in the same APB cycle as its W1C
      - The bit stays set (the new error is kept).
    * - Read of SWEEP_COUNT while it changes
@@ -190,7 +205,7 @@ Where requests meet
    * - Unwrap write meets a read on its bank
      - The write waits one cycle in the bank's hold register. It is never lost.
    * - Core reset alone
-     - Pipeline, outputs, baseline valid, capture state and count are cleared. Registers on the APB side keep their values and are sent to the core again, in effect from the first sweep that starts 256 clk cycles or more after ``rst_n`` rises. Outputs are zero until a new capture. Sticky errors are not set by the reset.
+     - Pipeline, outputs, baseline valid, capture state and count are cleared. Registers on the APB side keep their values and are sent to the core again, in effect from the first sweep that starts 256 clk cycles or more after ``rst_n`` rises. Outputs are zero until a new capture. Sticky errors are not set by the reset. An error less than six ``clk`` cycles before ``rst_n`` falls may be lost, and a length error that follows another within two ``clk`` cycles, less than eight.
    * - APB reset alone
      - THRESHOLD, SCALE, sticky errors and the capture request return to reset values. The defaults reach the core and apply from the first sweep that starts 256 clk cycles or more after ``apb_rst_n`` rises. Errors in the stream during the APB reset, and in the four ``apb_clk`` cycles after it, may be lost. The stream runs on.
    * - Access in the first APB cycle after ``apb_rst_n`` rises
@@ -219,7 +234,7 @@ above.
        at one ``apb_clk`` edge and the read data is registered at the setup
        edge.
    * - SWEEP_COUNT and FADE_COUNT read one after the other as a sweep ends
-     - SWEEP_COUNT shows the new number about 250 ns before FADE_COUNT shows
+     - SWEEP_COUNT shows the new number about 230 ns before FADE_COUNT shows
        the sweep's count, so a read between them returns SWEEP_COUNT = N with
        the count of an earlier sweep. The two are paired by SWEEP, never by
        the order of the reads.
@@ -267,8 +282,10 @@ above.
        be lost, and a later one is copied. FADE_COUNT reads 0 until a count
        is copied, normally that of the next measurement sweep.
    * - Read of FADE_COUNT in the first APB cycle after ``rst_n`` rises
-     - Returns 0. FADE_COUNT was cleared in the reset, and nothing can be
-       published before a capture.
+     - Returns 0 when it is set up at the fifth ``apb_clk`` edge after
+       ``rst_n`` falls or later. After a shorter reset an earlier read follows
+       the row Core reset alone in mid-traffic. FADE_COUNT was cleared in the
+       reset, and nothing can be published before a capture.
    * - Read of FADE_COUNT in the first APB cycle after ``apb_rst_n`` rises
      - The transfer waits until the seventh ``apb_clk`` edge like any other
        and returns 0. A count can be copied at that edge at the earliest,
