@@ -606,8 +606,8 @@ The model gives every sweep its fade count, its sweep number and whether it
 publishes. The generator expects ID 0x53480200 and PSLVERR on a write to
 0x18, and it adds a FADE_COUNT read after every publish of every run, in a
 free stretch of the bus so that no existing transfer moves. A read near a
-copy is checked as the old or the new word, never a mix. The 17 cases hold
-237 FADE_COUNT reads, 47 of them old or new. New traffic is added at the end
+copy is checked as the old or the new word, never a mix. The 18 cases hold
+227 FADE_COUNT reads, 47 of them old or new (length_pairs has none). New traffic is added at the end
 of four runs, so the bench keeps its twelve runs:
 
 ===========  ==============================================================
