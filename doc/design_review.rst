@@ -514,3 +514,22 @@ Faults that the plan's readings did not show, found by a test or a run.
        at ss; E5: +0.069 ns. The worst path is a CORDIC stage inside
        ``arith`` (runs/e5.rst), 0.11 ns below R7's +0.161 ns;
        the cause was not separated between tree and placement.
+   * - F15
+     - Two length errors on consecutive ``clk`` edges (two one-beat sweeps,
+       or TLAST on bin 19 and a one-beat sweep) flipped the length toggle
+       twice in 12.2 ns. When no ``apb_clk`` edge fell inside that pulse,
+       LENGTH_ERROR stayed 0, in 12 of 32 phases.
+     - high
+     - The core changes each error toggle at most once in three ``clk``
+       cycles and holds a length error that comes sooner in a pending bit.
+       Gap errors are three cycles apart at least.
+     - ``length_pairs`` (32 phases of the APB period), in the protocol run.
+   * - F16
+     - A core reset clears many bits of the Gray sweep count at once. An
+       ``apb_clk`` edge among their arrivals could take a mix (341 read as
+       170), with CORE_RESET still 0.
+     - high
+     - The count synchroniser has three flops, one more than the core-reset
+       level, and SWEEP_COUNT reads 0 while CORE_RESET is 1.
+     - The assertion in ``apb_registers`` on the synchroniser's timing, in
+       the core_reset, apb_reset and registers runs.

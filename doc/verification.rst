@@ -521,7 +521,11 @@ Only 102 differed there, as described below. The comparison is
 reads the mutated netlist from the out folder of a sign-off run that includes
 the mutant check, so it runs outside CI (for example with ``--mutants-dir
 build/signoff/function`` after ``make ci-function``). The figures above come
-from its run on the sign-off folder of run R9 (release 1.2).
+from its run on the sign-off folder of run R9 (release 1.2), and use R9's
+numbers. The mended status crossings added mutants to the draw, and the
+function run of the present RTL (``build/signoff/mend_function``) catches 26
+of 30 and 18 of 20, with survivors 2, 15, 17, 27, 90 and 104, where 104 is
+R9's 102. The comparison has not been run again on the present RTL.
 
 2, ``rtl/unwrapper.sv:67``, the clip constant 255 read as 247.
   The constant is used only when 8e + c reaches 256, which needs e = 31 and
@@ -574,7 +578,7 @@ from its run on the sign-off folder of run R9 (release 1.2).
   behind it arrives that much sooner, far inside the 256-cycle bound for a
   core reset (the interface, Where requests meet).
 
-102, ``rtl/apb_registers.sv:219``, ``u_apb_registers.config_request`` never reset.
+104, ``rtl/apb_registers.sv:227``, ``u_apb_registers.config_request`` never reset.
   During an APB reset the acknowledge synchroniser holds 1, so the mutant's
   request falls at the first ``apb_clk`` edge inside the reset instead of at
   its assertion, at most 20 ns later. The core can then take a transfer that
@@ -632,24 +636,18 @@ The RTL assertion in ``shimoni.sv`` that every sweep-number load and every
 publish falls on an edge that the unwrap gate passes is live in every run.
 
 Sign-off's function checks on the revision (``signoff run
-signoff/shimoni_eco2.toml --only design,bench,coverage,mutants -j 4``, folder
-``build/signoff/eco2_function_r3``) pass design, bench (12 runs, 4.3 s of RTL
-simulation) and coverage (lines 100%, 567 of 567; branches 99.2%, 253 of 255,
-the same two branches as release 1.2). The mutant check fails its bar over
-all modules: 25 of 30 caught, 83.3% against 85%. The control draw passes, 17
-of 20. The miss stands in ``signoff/pending``.
+signoff/shimoni_eco2.toml --only lock,design,bench,coverage,mutants -j 4``,
+folder ``build/signoff/eco2_mend_function``) pass design, bench (12 runs,
+2.6 s of RTL simulation), coverage (lines 100%, 590 of 590; branches 99.2%,
+262 of 264, the same two branches as the base) and mutants: 26 of 30 caught
+over all modules and 17 of 20 in control.
 
-The patch moves the draw, so the revision's numbers differ from release
-1.2's. Survivors 2, 15, 17, 28 (27 in release 1.2), 90 and 104 (102 in
-release 1.2) are release 1.2's survivors, and the reasons above hold for the
-revision. The fade counter adds nothing that they reach: its registers load
-only with a valid beat or a publish, apart from ``number_load``, which is
-reset and follows a valid beat. Two survivors are new:
-
-19, ``rtl/clock_gate.sv:9``, the test pin of the arith section's clock gate stuck at 1.
-  The gate then passes every edge. Every register behind it loads only with
-  its stage's valid bit, and every valid bit has its own reset, so an extra
-  edge loads nothing. No output changes.
+The patch moves the draw, so the revision's numbers differ from the base's.
+Survivors 2, 15, 17, 28 (27 in the base), 90 and 106 (104 in the base) are
+the base's survivors, and the reasons above hold for the revision. The fade
+counter adds nothing that they reach: its registers load only with a valid
+beat or a publish, apart from ``number_load``, which is reset and follows a
+valid beat. One survivor is new:
 
 92, ``rtl/synchroniser.sv:15``, stage 1 of the fade toggle's synchroniser inverted.
   The synchronised toggle is then the inverse of the design's. ``fade_seen``
@@ -658,19 +656,20 @@ reset and follows a valid beat. Two survivors are new:
   that the inversion adds comes as the synchroniser fills after an APB
   reset, inside the four settle edges in which toggle changes are ignored.
 
-Mutant 93 (``number_load`` stuck at 1) survived the first version of the
-cases, and the one-beat sweeps of the precision run were added to catch it.
-We also ran ``scripts/mutant_compare.py`` on the eight survivors of the first
-function run (2, 15, 17, 19, 28, 90, 92, 104), with the revision's RTL as the
-reference: four seeds of 500,000 cycles of the mixed profile each, and the
-netlist with no mutant on as control. None differed
-(``build/mutant_compare_eco2``).
+Mutant 19, the test pin of the arith section's clock gate stuck at 1, is
+proved to change no output in this run. An earlier run, on the revision
+before the status crossings were mended and on a loaded machine, left it
+undecided within the proof's time limit and counted it as a survivor, which
+put the draw one mutant under its bar. The verdict of a mutant near that
+limit can depend on the load. Mutant 93 (``number_load`` stuck at 1)
+survived the first version of the cases, and the one-beat sweeps of the
+precision run were added to catch it.
 
-A function run started while ``make eco2-source`` was replacing the copy
-read release 1.2's cases for part of its mutant runs, so three mutants were
-counted as caught on a wrong ID (folder ``eco2_function_r2``, discarded).
-``make eco2-source`` now builds the copy beside the old one, swaps it in
-whole, and runs only when an input has changed.
+``scripts/mutant_compare.py`` was run on the eight survivors of that earlier
+run (2, 15, 17, 19, 28, 90, 92, 104), with the revision's RTL of the time as
+the reference: four seeds of 500,000 cycles of the mixed profile each, and
+the netlist with no mutant on as control. None differed. It has not been run
+again on the mended RTL.
 
 Not covered
 ===========
