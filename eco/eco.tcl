@@ -79,6 +79,37 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The final stage's touch-up sizes drivers on routed nets and keeps their
+# old guides, so a few pins' access points lie outside their net's guides,
+# and repair_design stops on such a net (RSZ-0074). Global routing skips nets
+# that have wires, so these nets are left out of the repair instead
+# (dont_touch until it ends). Sign-off times them from the extraction.
+set stale {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set guides [$net getGuides]
+  if {![llength $guides]} continue
+  foreach pin [$net getITerms] {
+    lassign [[$pin getInst] getLocation] x y
+    set reached 0
+    # access points count from the placed cell's lower-left corner, and a
+    # guide must reach one on its own layer
+    foreach access [$pin getPrefAccessPoints] {
+      lassign [$access getPoint] dx dy
+      set point [odb::new_Point [expr {$x + $dx}] [expr {$y + $dy}]]
+      set layer [$access getLayer]
+      foreach guide $guides {
+        if {[$guide getLayer] eq $layer && [[$guide getBox] intersects $point]} { set reached 1; break }
+      }
+      if {$reached} break
+    }
+    if {!$reached && [llength [$pin getPrefAccessPoints]]} { lappend stale $net; break }
+  }
+}
+foreach net $stale { $net setDoNotTouch 1 }
+puts $summary "nets whose guides miss a pin, left out of the repair: [llength $stale]\
+  ([join [lmap net $stale { $net getName }] {, }])"
+
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set leftover 0
@@ -364,6 +395,8 @@ foreach inst [$block getInsts] {
 }
 puts $summary "cells added [llength $added], resized [llength $resized], moved [llength $moved];\
   largest move [lindex $worst_move 0] sites and [lindex $worst_move 1] rows ([lindex $worst_move 2])"
+
+foreach net $stale { $net setDoNotTouch 0 }
 
 # new wiring for every net on a changed cell
 set nets {}

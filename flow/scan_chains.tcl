@@ -88,16 +88,27 @@ foreach inst [$block getInsts] {
 
 # A synchroniser's first stage takes its data from another clock or from a
 # pin. A chain must not end on one, or sign-off sees the crossing drive the
-# scan output as well as its second stage.
+# scan output as well as its second stage. A source that is not a scan flop
+# (the core reset synchroniser's output flop) gives its clock by its own
+# clock pin.
 proc first_stage {inst clock_of} {
   lassign [data_source [$inst findITerm D]] kind name
   if {$kind eq "port"} {
     return [expr {![string match scan_* $name]}]
   }
-  if {$kind eq "inst" && [dict exists $clock_of $name]} {
-    return [expr {[dict get $clock_of $name] ne [dict get $clock_of [$inst getName]]}]
+  if {$kind ne "inst"} {
+    return 0
   }
-  return 0
+  if {[dict exists $clock_of $name]} {
+    set clock [dict get $clock_of $name]
+  } else {
+    set term [[[ord::get_db_block] findInst $name] findITerm CLK]
+    if {$term eq "NULL"} {
+      return 0
+    }
+    set clock [source_port $term]
+  }
+  return [expr {$clock ne [dict get $clock_of [$inst getName]]}]
 }
 
 # Order a group of flops as a snake: strips across the group's height,

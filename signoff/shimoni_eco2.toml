@@ -97,10 +97,9 @@ from = ["u_core_control/config_acknowledge*", "u_core_control/reload_request*",
         "u_core_control/capture_acknowledge*", "u_core_control/baseline_valid*"]
 reason = "acknowledge, reload and baseline levels"
 
-# Synthesis merges the top bit of the Gray count with the binary count's.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_control/sweep_count*", "u_core_control/sweep_binary*"]
+from = ["u_core_control/sweep_count*"]
 stages = 3
 reason = "the Gray-coded sweep count, one flop more than the core-reset level"
 
