@@ -462,8 +462,9 @@ first stage.
 The chains are stitched after global placement. The ``clk`` flops are cut into
 eight slices of equal count from west to east, and each slice is ordered as a
 snake across the band, so neighbours in a chain are neighbours on the die. A
-chain that would end on a synchroniser's first stage takes that flop one place
-earlier. Each scan port has a ``buf_4`` at its pin. Shift paths cross between
+chain that would end on a synchroniser's first stage (one fed from the other
+clock, a pin or a tied D) ends instead on the nearest flop before it that is
+none. Each scan port has a ``buf_4`` at its pin. Shift paths cross between
 section gates, and the hold repair after the clock tree covers them, because
 the flow times ``func`` with ``scan_en`` free.
 
@@ -642,7 +643,7 @@ ungated registers (section enables, reset synchronisers, the core side of the
 crossings) form groups of up to 700 um, each with a ``clkbuf_16`` in place of
 the gate.
 
-The ``apb_clk`` tree (127 registers) is one ungated section built the same
+The ``apb_clk`` tree (143 registers) is one ungated section built the same
 way, except that its driver takes its children within 800 um rather than
 1,600 um, which gives it four levels. With three levels (run R4) the entry
 inverter drove four branch inverters across the die on one 0.47 pF net, and

@@ -55,7 +55,7 @@ proc data_source {term} {
     }
     set ports [$net getBTerms]
     if {[llength $ports]} {
-      return "port [[lindex $ports 0] getName]"
+      return [list port [[lindex $ports 0] getName]]
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -63,7 +63,7 @@ proc data_source {term} {
     }
     set inst [$driver getInst]
     if {![is_buffer $inst]} {
-      return "inst [$inst getName]"
+      return [list inst [$inst getName]]
     }
     set term [$inst findITerm A]
   }
@@ -102,7 +102,15 @@ proc first_stage {inst clock_of} {
   if {[dict exists $clock_of $name]} {
     set clock [dict get $clock_of $name]
   } else {
-    set term [[[ord::get_db_block] findInst $name] findITerm CLK]
+    set source [[ord::get_db_block] findInst $name]
+    if {$source eq "NULL"} {
+      utl::error FLW 912 "data source $name of [$inst getName] not found"
+    }
+    # a reset synchroniser's first stage takes a tied D
+    if {[string match sky130_fd_sc_hd__conb_* [[$source getMaster] getName]]} {
+      return 1
+    }
+    set term [$source findITerm CLK]
     if {$term eq "NULL"} {
       return 0
     }
@@ -209,8 +217,17 @@ puts $order "chain\tposition\tinstance\tclock"
 set lengths {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set chain [lindex $chains $index]
-  for {set tries 0} {$tries < [llength $chain] && [first_stage [lindex $chain end] $clock_of]} {incr tries} {
-    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+  # the last flop that is no first stage moves to the end
+  if {[first_stage [lindex $chain end] $clock_of]} {
+    for {set at [expr {[llength $chain] - 2}]} {$at >= 0} {incr at -1} {
+      if {![first_stage [lindex $chain $at] $clock_of]} break
+    }
+    if {$at < 0} {
+      utl::error FLW 913 "chain $index holds only synchronisers' first stages"
+    }
+    set last [lindex $chain $at]
+    set chain [lreplace $chain $at $at]
+    lappend chain $last
   }
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
