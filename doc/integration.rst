@@ -175,13 +175,14 @@ at 40 ns. There are nine chains, stitched by location after placement:
 =======  ===========  ==========  ======================================
 chain    clock        flops       ports
 =======  ===========  ==========  ======================================
-0 to 7   ``clk``      483 or 484  ``scan_in[0:7]``, ``scan_out[0:7]``
-8        ``apb_clk``  127         ``scan_in[8]``, ``scan_out[8]``
+0 to 7   ``clk``      484 or 485  ``scan_in[0:7]``, ``scan_out[0:7]``
+8        ``apb_clk``  143         ``scan_in[8]``, ``scan_out[8]``
 =======  ===========  ==========  ======================================
 
-The chain lengths are from runs R2, R4, R5, R7, R8 and E5 (``scripts/scan_shift.py``).
-In the release 2.0 revision chain 8 is planned at 173 flops, and the 56 new
-``clk`` flops join chain 5, which passes the unwrapper (540 flops).
+The chain lengths are those of run R10 (``scan_chains.tsv`` of its
+placement). In the release 2.0 revision chain 8 is planned at 189 flops, and
+the 56 new ``clk`` flops join chain 5, which passes the unwrapper (540
+flops).
 ``scan_in[i]`` enters chain i and ``scan_out[i]`` leaves it. Every chain
 shifts on the rising edge and needs no lockup latch, because no chain mixes
 clocks. The order of the flops is in ``scan_chains.tsv`` beside the database.

@@ -1119,7 +1119,7 @@ into one flop)
 ==========================================  =====  ==========================  ==================
 
 The new core flops are scan flops on a ``clk`` chain next to the unwrapper,
-and the new APB flops join chain 8, which grows from 127 to 173 flops. In the ECO script as it stands, the 56
+and the new APB flops join chain 8, which grows from 143 to 189 flops. In the ECO script as it stands, the 56
 ``clk`` flops join chain 5, which grows from 484 to 540. No
 chain may end on a synchroniser's first stage, and ``u_fade_toggle_sync``
 adds one. The new flops are the only new clock sinks, so the ``[frozen]``
@@ -1141,9 +1141,9 @@ None of this has been built or signed off yet. The figures below are planned.
 ===================================  ===========================================  ==================
 figure                               plan                                         limit
 ===================================  ===========================================  ==================
-flops behind a clock gate            3,761 of 4,099 (91.8%), from E5's 3,705 of   at least 90%
-                                     3,997 with 56 gated and 46 ungated flops
-                                     added
+flops behind a clock gate            3,761 of 4,118 (91.3%), from the base's      at least 90%
+                                     3,705 of 4,016 (R10) with 56 gated and 46
+                                     ungated flops added
 changed cells                        102 flops with their logic and the rebuilt   3%, about 2,390
                                      cones                                        of E5's 79,690
 clock insertion and skew at ss       measured again by the clock report           3.5 ns, 0.6 ns

@@ -42,6 +42,31 @@ proc limit_report {label} {
     [sta::max_capacitance_violation_count] load pins over\n$text"
 }
 
+# Detailed routing on the routed block can stop with DRT-1231 on a pin of a
+# net that was not routed again. The error names the pin only in the log, so
+# its net loses its wires too and the route runs again, five times at most.
+proc route_touchup {route_args} {
+  for {set tries 1} {1} {incr tries} {
+    if {![catch {detailed_route {*}$route_args} message]} return
+    set log $::env(LOG_DIR)/6_1_fill.tmp.log
+    set pin ""
+    if {$tries <= 5 && [file exists $log]} {
+      set handle [open $log]
+      set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+      close $handle
+      set pin [lindex $found end]
+    }
+    if {$pin eq ""} { error $message }
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts $::touchup_log "DRT-1231 on $pin: wires of [$net getName] removed, routed again"
+    utl::warn FLW 979 "DRT-1231 on $pin: wires of [$net getName] removed, routed again"
+  }
+}
+
 set_propagated_clock [all_clocks]
 extract_routed 5_4_touchup_before
 set_max_transition [expr {1.5 * (1 - $::slew_margin)}] [current_design]
@@ -102,7 +127,7 @@ if {[llength $swapped]} {
   global_connect
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/route_touchup_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
+  route_touchup $route_args
   # diodes are placed with every other cell locked
   for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     set locked {}
@@ -112,7 +137,7 @@ if {[llength $swapped]} {
     repair_antennas
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
-    detailed_route {*}$route_args
+    route_touchup $route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/route_touchup_antennas.log
   filler_placement $fill_cells

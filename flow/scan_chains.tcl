@@ -104,7 +104,7 @@ proc first_stage {inst clock_of} {
   } else {
     set source [[ord::get_db_block] findInst $name]
     if {$source eq "NULL"} {
-      utl::error FLW 912 "data source $name of [$inst getName] not found"
+      utl::error FLW 914 "data source $name of [$inst getName] not found"
     }
     # a reset synchroniser's first stage takes a tied D
     if {[string match sky130_fd_sc_hd__conb_* [[$source getMaster] getName]]} {

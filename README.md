@@ -106,12 +106,16 @@ planned size to the measured one, unit by unit.
 
 ## RTL changes after the freeze
 
-The RTL was frozen at commit 60dc587. Three changes followed, each with its
+The RTL was frozen at commit 60dc587. Four changes followed, each with its
 reason in its commit: the core-in-reset crossing from the core reset
 synchroniser's output flop (R2's shift-mode slack report), the APB slave held
 until its synchronisers fill after a reset (the testbench case
-`first_cycle`), and two assertions that every SRAM access falls on an edge
-that its section gate passes (finding R15).
+`first_cycle`), two assertions that every SRAM access falls on an edge
+that its section gate passes (finding R15), and the two status crossings of
+design review F15 and F16: the length-error toggle changes at most once in
+three `clk` cycles, and the sweep count crosses in three flops and reads 0
+while CORE_RESET is 1 (the case `length_pairs` and the assertion in
+`apb_registers`).
 
 ## Layout of the repository
 
