@@ -113,12 +113,19 @@ route: grt
 	  -- sh -c '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    && cp flow/stage_built.sdc $(RESULTS)/5_route.sdc'
 
+# The touch-up (flow/post_route_repair.tcl) stops the stage when detailed
+# routing names a pin without access point (FLW-0979), with the pin listed in
+# touchup_access_pins.txt; the stage then runs again in a new session.
 final: route
 	$(STAMP) $(STAMPS)/final \
 	  --in $(STAMPS)/route flow/post_route_repair.tcl flow/drivers.tcl flow/extract.tcl \
 	  $(BACKEND) \
 	  --out $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
-	  -- $(ORFS) do-final do-gds
+	  -- sh -c 'rm -f $(RESULTS)/touchup_access_pins.txt; \
+	    for try in 1 2 3 4 5 6; do \
+	      $(ORFS) do-final do-gds && exit 0; \
+	      grep -q "FLW-0979" $(LOGS)/6_1_fill.log || exit 1; \
+	    done; exit 1'
 
 timing: place
 	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/shimoni_func.sdc \

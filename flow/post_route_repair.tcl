@@ -43,28 +43,44 @@ proc limit_report {label} {
 }
 
 # Detailed routing on the routed block can stop with DRT-1231 on a pin of a
-# net that was not routed again. The error names the pin only in the log, so
-# its net loses its wires too and the route runs again, five times at most.
+# net that was not routed again. The error names the pin only in the log. A
+# second detailed_route in the same session after that error kept 78 shorts
+# through 64 iterations (run R10), so the pin goes into a list beside the
+# database and the stage stops; the Makefile runs the stage again in a new
+# session, and this script then routes the listed pins' nets again with the
+# resized cells' (at most five tries).
+set ::access_list $::env(RESULTS_DIR)/touchup_access_pins.txt
+proc access_pins {} {
+  if {![file exists $::access_list]} { return {} }
+  set handle [open $::access_list]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $pins
+}
+
 proc route_touchup {route_args} {
-  for {set tries 1} {1} {incr tries} {
-    if {![catch {detailed_route {*}$route_args} message]} return
-    set log $::env(LOG_DIR)/6_1_fill.tmp.log
-    set pin ""
-    if {$tries <= 5 && [file exists $log]} {
-      set handle [open $log]
-      set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-      close $handle
-      set pin [lindex $found end]
-    }
-    if {$pin eq ""} { error $message }
-    set iterm [$::block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts $::touchup_log "DRT-1231 on $pin: wires of [$net getName] removed, routed again"
-    utl::warn FLW 979 "DRT-1231 on $pin: wires of [$net getName] removed, routed again"
+  if {![catch {detailed_route {*}$route_args} message]} {
+    # leftover violations stop the stage
+    set handle [open [lindex $route_args 1]]
+    set count [regexp -all {violation type:} [read $handle]]
+    close $handle
+    if {$count} { utl::error FLW 982 "detailed routing of the touch-up left $count violations" }
+    return
   }
+  set log $::env(LOG_DIR)/6_1_fill.tmp.log
+  set pin ""
+  if {[llength [access_pins]] < 5 && [file exists $log]} {
+    set handle [open $log]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set pin [lindex $found end]
+  }
+  if {$pin eq "" || [lsearch -exact [access_pins] $pin] >= 0} { error $message }
+  set handle [open $::access_list a]
+  puts $handle $pin
+  close $handle
+  puts $::touchup_log "DRT-1231 on $pin: its net is routed again in a new session"
+  utl::error FLW 979 "DRT-1231 on $pin: its net is routed again in a new session"
 }
 
 set_propagated_clock [all_clocks]
@@ -116,6 +132,13 @@ if {[llength $swapped]} {
       set net [$pin getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
     }
+  }
+  foreach pin [access_pins] {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 983 "listed pin $pin not found" }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+    puts $::touchup_log "DRT-1231 before on $pin: [$net getName] routed again"
   }
   dict for {name net} $nets {
     set wire [$net getWire]
