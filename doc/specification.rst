@@ -663,9 +663,11 @@ and the rebuilt tree read 3.413 ns at global route (C8) and 3.420 ns routed
 at 0 and the 0.10 ns left to the specification's
 3.5 ns covers the production ECO (12 ps later than its base in E3 and E4,
 24 ps earlier in E5, at 3.396 ns) with more than 50 ps to spare. That
-also leaves about 0.45 ns of skew against its 0.6 ns; routed, the earliest
-sinks came in 0.1 ns earlier than at global route, and the skew read
-0.532 ns in R8 and 0.516 ns in E5. A second
+also leaves about 0.45 ns of skew against its 0.6 ns at global route. Routed,
+the earliest sinks came in 0.1 ns earlier, and the skew read 0.532 ns in R8
+and 0.516 ns in E5; in R10 the earliest sink, an input-stream port register,
+came in 0.19 ns earlier (0.434 ns at global route), and the skew read
+0.601 ns, over the specification's 0.6 ns. A second
 gate level would not fit, which is why gating is done at the root. At tt a
 leaf of 16 pins within 70 um gives a clock-pin slew
 under 100 ps, against sign-off's 150 ps.
@@ -1145,7 +1147,7 @@ flops behind a clock gate            3,761 of 4,118 (91.3%), from the base's    
                                      3,705 of 4,016 (R10) with 56 gated and 46
                                      ungated flops added
 changed cells                        102 flops with their logic and the rebuilt   3%, about 2,390
-                                     cones                                        of E5's 79,690
+                                     cones                                        of E6's 79,729
 clock insertion and skew at ss       measured again by the clock report           3.5 ns, 0.6 ns
 ===================================  ===========================================  ==================
 

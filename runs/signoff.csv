@@ -6,20 +6,20 @@ shimoni,bench_idle_start_ns,174932
 shimoni,bench_latency_cycles,30
 shimoni,bench_sweep_cycles,1024
 shimoni,bench_window_bins,8
-shimoni,cell_area_um2,510351
+shimoni,cell_area_um2,509990
 shimoni,core_area_um2,2.81291e+06
 shimoni,die_area_um2,2.91224e+06
 shimoni,excepted_endpoints,196
 shimoni,exceptions,19
-shimoni,hold_slack_ns,0.025461
+shimoni,hold_slack_ns,0.020888
 shimoni,latency_beyond_half_window,26
 shimoni,max_delays_ns,12.2
 shimoni,period_ns,12.207
-shimoni,power_mw,102.422
-shimoni,setup_slack_ns,0.050961
-shimoni,synth_cells,75248
-shimoni,timed_endpoints,23786
-shimoni,wire_length_um,2.2116e+06
+shimoni,power_mw,102.372
+shimoni,setup_slack_ns,0.129383
+shimoni,synth_cells,75240
+shimoni,timed_endpoints,23900
+shimoni,wire_length_um,2.19327e+06
 shimoni_eco,bench_busy_end_ns,173712
 shimoni_eco,bench_busy_start_ns,20233.1
 shimoni_eco,bench_idle_end_ns,246600
@@ -27,18 +27,18 @@ shimoni_eco,bench_idle_start_ns,174932
 shimoni_eco,bench_latency_cycles,30
 shimoni_eco,bench_sweep_cycles,1024
 shimoni_eco,bench_window_bins,8
-shimoni_eco,cell_area_um2,518650
+shimoni_eco,cell_area_um2,517839
 shimoni_eco,core_area_um2,2.81291e+06
 shimoni_eco,die_area_um2,2.91224e+06
-shimoni_eco,eco_change_pct,1.41926
+shimoni_eco,eco_change_pct,1.43456
 shimoni_eco,excepted_endpoints,196
 shimoni_eco,exceptions,19
-shimoni_eco,hold_slack_ns,0.040533
+shimoni_eco,hold_slack_ns,0.00565
 shimoni_eco,latency_beyond_half_window,26
 shimoni_eco,max_delays_ns,12.2
 shimoni_eco,period_ns,12.207
-shimoni_eco,power_mw,102.799
-shimoni_eco,setup_slack_ns,0.068893
-shimoni_eco,synth_cells,75248
-shimoni_eco,timed_endpoints,23786
-shimoni_eco,wire_length_um,2.21419e+06
+shimoni_eco,power_mw,102.794
+shimoni_eco,setup_slack_ns,0.172747
+shimoni_eco,synth_cells,75240
+shimoni_eco,timed_endpoints,23900
+shimoni_eco,wire_length_um,2.19606e+06

@@ -7,96 +7,111 @@ and with the previous sweep, unwraps the phase in time and along range, and
 sends out a 24-bit strain and an 8-bit quality for every bin, 30 cycles later.
 It is one flat sky130hd block, `shimoni`, with six 512x32 SRAMs.
 
-![Routed layout of shimoni, run R8](doc/images/layout.png)
+![Routed layout of shimoni, run R10](doc/images/layout.png)
 
 The north row holds the baseline trace and the even unwrap bank, the south row
 the previous trace and the odd unwrap bank. The logic band between them runs
 from the stream input (west) to the strain output (east). The picture is the
-routed layout of run R8 (`make layout-picture WORK=build/pnr` on R8's build),
-without the power grid.
+routed layout of run R10 (`make layout-picture WORK=build/pnr` on R10's
+build), without the power grid.
 
 ## Status
 
-Both revisions are signed off, and every project check passes on both:
-`signoff run --release` gives SIGNOFF PASS for the base `shimoni` and for
-the production revision `shimoni_eco`. The base goes to engineering
-samples, and the production revision is a hold-and-transition ECO on the
-base's routed layout (60 ps hold uncertainty, 1.0 ns maximum transition).
-Release 1.2 is commit a86d52d, built from runs R8 and E5 ([release
-note](doc/release.rst)).
+Release 1.2 (commit a86d52d, runs R8 and E5, [release note](doc/release.rst))
+is the last release: both revisions signed off, every project check passing
+on both. Its RTL is from before the mend of two status crossings (design
+review F15 and F16, [RTL changes after the freeze](#rtl-changes-after-the-freeze)),
+so it has both faults: LENGTH_ERROR can stay clear after two length errors
+one `clk` cycle apart, and a read of SWEEP_COUNT at a core reset can return
+a count that never existed.
 
-- Base `shimoni` (run R8, `make signoff` in a clean clone of commit
-  e1594ce): SIGNOFF PASS, 29 checks passed with `--release` (28 inside `make
-  signoff`). Setup +0.051 ns at ss, hold +0.026 ns at ff, no pin over
-  1.5 ns. Clock insertion 2.888 - 3.420 ns at ss, skew 0.532 ns.
-- Production `shimoni_eco` (run E5, on R8's build): SIGNOFF PASS, 30
-  checks passed with `--release` (29 inside `make signoff-eco`). Setup
-  +0.069 ns at ss, hold +0.041 ns at ff with 60 ps of uncertainty, no pin
-  over 1.0 ns, the frozen layout unchanged, 1.52% of the instances changed.
-  Clock insertion 2.879 - 3.396 ns at ss, skew 0.516 ns.
+The mended RTL is laid out again (run R10, the base) with the production ECO
+on it (run E6) ([runs/r10.rst](runs/r10.rst)). They are not a release:
+the base misses the specification's clock skew by 1 ps, and the production
+revision misses its maximum transition on one net.
+
+- Base `shimoni` (R10, `make WORK=build/pnr final` at commit 3d52f3c's flow
+  inputs, then `make signoff-base`): SIGNOFF PASS, 29 checks passed, and
+  30 with `--release`. Setup
+  +0.129 ns at ss, hold +0.021 ns at ff, no pin over 1.5 ns. The project's
+  clock report fails at ss: skew 0.601 ns (sinks from 2.740 to 3.341 ns)
+  against the specification's 0.6 ns; insertion delay 3.341 ns meets its
+  3.5 ns. The earliest sink, `u_stream_input/out_x[22]`, read 2.928 ns with
+  global-route parasitics (skew 0.434 ns) and came in 0.19 ns earlier once
+  routed. The floorplan, hold-buffer, four-state and scan-shift checks pass.
+  Idle power is 7.1% of full load for the standard cells (3.246 of
+  45.604 mW; 3.353 of 56.855 mW with the SRAMs' estimate).
+- Production `shimoni_eco` (E6, `make eco` and `make signoff-eco` on R10's
+  build): sign-off fails its electrical check with 34 pins over the
+  revision's 1.0 ns maximum transition at ss, all on one net,
+  `u_section_enables/net4107` (1.136 ns at most). After R10's touch-up that
+  net's global-route guides miss a pin's access point, and `eco/eco.tcl`
+  leaves such nets (six here) out of its repair, since the resizer cannot
+  build a tree from their guides (RSZ-0074 in R10's first build); so its
+  transition was not repaired. The other 29 checks pass: setup +0.173 ns at ss, hold
+  +0.006 ns at ff with 60 ps of uncertainty, the frozen layout unchanged,
+  1.43% of the instances changed by sign-off's count. The project's clock
+  report passes (skew 0.586 ns, insertion 3.329 ns at ss), as do the ECO
+  constraint, ECO change, hold-buffer, four-state and scan-shift checks and
+  the views; its idle-power check had not finished when these figures were
+  taken.
 
 Release 2.0 is in preparation and not signed off. It adds FADE_COUNT, the
 number of faded bins of each sweep, to the production revision as a
 functional ECO on its routed layout, the revision `shimoni_eco2` (ID
 0x53480200; the Shimoni-SE interface, Fade count). Its RTL, model, cases and
 testbench are a patch (`eco/fade_count.patch`) that `make eco2-source`
-applies to a copy, so the frozen design is unchanged. On that copy
-sign-off's design, bench and coverage checks pass, and the mutant check
-misses its bar over all modules by one mutant (25 of 30, 85% needed), with
-five survivors that change no output; the miss stands in
-[signoff/pending](signoff/pending) ([F1](runs/f1.rst)). The ECO script
+applies to a copy, so the frozen design is unchanged. On that copy,
+rebased onto the mended status crossings, sign-off's design, bench,
+coverage and mutant checks pass (mutants 26 of 30 and 17 of 20; the
+function checks of [R10](runs/r10.rst)). The ECO script
 (`make eco2`) is not finished, and no layout of the revision is signed off.
 
 The clock insertion delay, open in release 1.1 at 3.515 and 3.527 ns, is
-met on both revisions by the rebuilt clock tree ([C8](runs/c8.rst), design
-review F12 to F14), and has left [signoff/pending](signoff/pending).
+met since the clock tree was rebuilt ([C8](runs/c8.rst), design review F12
+to F14): 3.420 ns in R8 and 3.341 ns in R10, at ss.
 
-`make signoff` exits 0 (run R9). R9 is `make signoff` in a clean clone of
-commit 523c060, in an empty build folder, on 8 threads. The end of a working
-session stopped its first invocation in the ECO, after the base was built and
-signed off; `make signoff` again in the same folder, at commit 4f2d728, built
-no base stage again (every stamp held), ran the ECO once, signed off both
-revisions, passed every project check on both and exited 0. Its base and ECO
-layouts are identical to R8's and E5's (routed DEF and netlist, line for
-line), with the same sign-off figures ([runs/e5.rst](runs/e5.rst)). The
-release's figures come from R8 and E5, which built the same layouts: R8's
-`make signoff` was cut off in the ECO as well, and the ECO, its sign-off and
-checks, and the base's idle-power check ran by their own make targets and
-scripts on R8's build folder at commit 523c060. On this machine the whole
-target takes longer than a working session (detailed routing 2 hours, the
-ECO over an hour, each idle-power run over an hour), so no single
-uninterrupted invocation has been run.
+`make signoff` runs the base, the production ECO and the release 2.0 ECO
+with their sign-offs, checks and views. It does not complete at present: its
+release 2.0 steps are not finished ([F1](runs/f1.rst)). R10 and E6 ran its
+base and production steps by their own targets (`final`, `signoff-spef`,
+`signoff-base`, `signoff-checks`, `views`, `eco`, `signoff-eco`) in one build
+folder. The last exit 0 of the whole target was run R9 (commit 4f2d728, the
+RTL of release 1.2). The release 2.0 ECO's layout scripts (`eco/eco2.tcl`,
+`eco/eco2_repair.tcl`, `eco/eco2_route.tcl`, `eco/eco2_netlist.py`) last
+ran at commit 8072334, on E5's database; they have not run on E6.
 
 ## Targets and results
 
-Each figure names its run; R8 is `make signoff` of commit e1594ce and E5 the
-production ECO on its build (commit 523c060, with the same flow inputs).
-Runs are described in [runs/](runs/runs.rst). Timing and power through the
-SRAMs rest on their typical-only Liberty, so those figures are estimates.
+Each figure names its run: R10 is the base built from the mended RTL and E6
+the production ECO on its build (both at commit 3d52f3c's flow inputs), and
+R8 and E5 are release 1.2's. Runs are described in [runs/](runs/runs.rst).
+Timing and power through the SRAMs rest on their typical-only Liberty, so
+those figures are estimates.
 
 | target | specification | base `shimoni` | run | production `shimoni_eco` | run |
 |---|---|---|---|---|---|
-| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.051 ns | R8 | +0.069 ns | E5 |
-| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.026 ns at ff, +0.068 ns at tt | R8 | +0.041 ns at ff, +0.128 ns at tt | E5 |
-| shift mode, 40 ns | setup and hold slack >= 0 | +9.216 ns setup at ss, hold as above | R8 | +9.421 ns | E5 |
-| max transition | 1.5 ns base, 1.0 ns ECO | 0 over | R8 | 0 over | E5 |
-| max load | the cells' limits | 0 over | R8 | 0 over | E5 |
-| ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.52% (575 added, 630 resized; 1.42% by sign-off's count), largest move 5 sites and 1 row, no macro or clock-tree cell changed | E5, `scripts/check_eco_changes.py` |
-| clock insertion delay at ss | 3.5 ns | 2.888 - 3.420 ns over every register and SRAM clock pin | R8, `scripts/clock_report.py` | 2.879 - 3.396 ns | E5, `scripts/clock_report.py` |
-| clock skew | 0.6 ns | 0.532 ns at ss, 0.176 ns at ff | R8, `scripts/clock_report.py` | 0.516 ns at ss, 0.170 ns at ff | E5, `scripts/clock_report.py` |
-| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 81.0 ps | R8, sign-off clocks | 0 over, worst 81.2 ps | E5 |
+| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.129 ns | R10 | +0.173 ns | E6 |
+| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.021 ns at ff, +0.074 ns at tt | R10 | +0.006 ns at ff, +0.064 ns at tt | E6 |
+| shift mode, 40 ns | setup and hold slack >= 0 | +9.010 ns setup at ss, hold as above | R10 | +9.443 ns | E6 |
+| max transition | 1.5 ns base, 1.0 ns ECO | 0 over | R10 | **34 pins over at ss, on one net (1.136 ns)** | E6 |
+| max load | the cells' limits | 0 over | R10 | 0 over | E6 |
+| ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.49% (587 added, 595 resized), largest move 5 sites and 1 row, no macro or clock-tree cell changed | E6, `scripts/check_eco_changes.py` |
+| clock insertion delay at ss | 3.5 ns | 2.740 - 3.341 ns over every register and SRAM clock pin | R10, `scripts/clock_report.py` | 2.743 - 3.329 ns | E6, `scripts/clock_report.py` |
+| clock skew | 0.6 ns | **0.601 ns at ss, over by 1 ps**; 0.199 ns at ff | R10, `scripts/clock_report.py` | 0.586 ns at ss, 0.194 ns at ff | E6, `scripts/clock_report.py` |
+| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 81.3 ps | R10, sign-off clocks | 0 over, worst 81.5 ps | E6 |
 | sustained rate | 1,024 cycles per 1,024-beat sweep | 1,024 | bench, workload | same logic | -- |
 | latency | at most 34 + W/2 = 38 cycles | 30 cycles (26 + W/2) | bench, every run | same logic | -- |
-| cells | about 37,000 (an estimate) | 75,248 synthesised, 79,115 placed | R8 | 79,690 placed | E5 |
+| cells | about 37,000 (an estimate) | 75,240 synthesised, 79,142 placed | R10 | 79,729 placed | E6 |
 | utilisation at the floorplan | 45% | 45.5% (48.3% as placed) | R2 | -- | -- |
-| outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2, R8 | same | -- |
-| flops behind clock gates | at least 90% | 92.7% | R8, `scripts/clock_report.py` | same | -- |
-| idle power | at most 15% of full load | 6.5% for the standard cells (2.984 of 45.671 mW; 3.091 of 56.923 mW with the SRAMs' estimate) | R8's build, `scripts/idle_power.py` | 6.5% for the standard cells (2.985 of 46.074 mW) | E5, `scripts/idle_power.py` |
-| hold buffers | under 8% of cell area | 0.02% | R8 | 0.03% | E5 |
-| static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R8 | 0.055% | E5 |
-| DRC, LVS, antenna | clean | clean | R8 | clean | E5 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off coverage, in CI and R8 | same RTL | -- |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, in CI and R8 | same RTL | -- |
+| outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2, R10 | same | -- |
+| flops behind clock gates | at least 90% | 92.3% (3,705 of 4,016) | R10, `scripts/clock_report.py` | same | -- |
+| idle power | at most 15% of full load | 7.1% for the standard cells (3.246 of 45.604 mW; 3.353 of 56.855 mW with the SRAMs' estimate) | R10, `scripts/idle_power.py` | not measured: its run had not finished | E6, `scripts/idle_power.py` |
+| hold buffers | under 8% of cell area | 0.02% | R10 | 0.02% | E6 |
+| static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R10 | 0.055% | E6 |
+| DRC, LVS, antenna | clean | clean | R10 | clean | E6 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off coverage, in CI and R10 | same RTL | -- |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, in CI and R10 | same RTL | -- |
 
 The outline is 1.70:1 at the core, as derived in the specification (three
 macro columns and their channels fix the width), and 1.68:1 at the die,
@@ -189,7 +204,12 @@ to exit 0. When a run is cut off, `make signoff` again in the same
 folder builds no stage whose inputs are unchanged. It signs off both
 revisions again and runs their checks, but it keeps a finished ECO, whose
 stamp leaves out the date line of sign-off's SPEF (two sign-off runs of
-R8's base wrote SPEF that differ in that line only).
+R8's base wrote SPEF that differ in that line only). In R10 and E6, on
+8 threads and the present machine, the base took 2 hours 25 minutes up to
+its final stage (detailed routing 1 hour 46 minutes with its antenna
+rounds) and 27 minutes for the final stage's two tries; its sign-off took
+37 minutes, the ECO 78 minutes beside it, the ECO's sign-off 39 minutes and
+the base's idle-power run 58 minutes.
 
 The project needs these tools on the machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys (with its
