@@ -228,8 +228,8 @@ cells counted; 587 added and 595 resized, 1.49%; largest move 5 sites and
 1 row; no macro or clock-tree cell changed), hold buffers 11 (0.02%),
 four-state and scan shift pass, and the views pass. The clock report
 passes: skew 0.586 ns and insertion 2.743 to 3.329 ns at ss, 0.194 ns at
-ff, 92.3% of the flops gated. The idle-power run of E6 had not finished
-when this record was written.
+ff, 92.3% of the flops gated. Idle power read 7.1% of full load for the
+standard cells (3.247 of 46.053 mW; 57 min).
 
 Base release run
 ================

@@ -52,9 +52,8 @@ revision misses its maximum transition on one net.
   +0.006 ns at ff with 60 ps of uncertainty, the frozen layout unchanged,
   1.43% of the instances changed by sign-off's count. The project's clock
   report passes (skew 0.586 ns, insertion 3.329 ns at ss), as do the ECO
-  constraint, ECO change, hold-buffer, four-state and scan-shift checks and
-  the views; its idle-power check had not finished when these figures were
-  taken.
+  constraint, ECO change, hold-buffer, four-state, scan-shift and
+  idle-power checks (7.1% for the standard cells) and the views.
 
 Release 2.0 is in preparation and not signed off. It adds FADE_COUNT, the
 number of faded bins of each sweep, to the production revision as a
@@ -106,7 +105,7 @@ those figures are estimates.
 | utilisation at the floorplan | 45% | 45.5% (48.3% as placed) | R2 | -- | -- |
 | outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2, R10 | same | -- |
 | flops behind clock gates | at least 90% | 92.3% (3,705 of 4,016) | R10, `scripts/clock_report.py` | same | -- |
-| idle power | at most 15% of full load | 7.1% for the standard cells (3.246 of 45.604 mW; 3.353 of 56.855 mW with the SRAMs' estimate) | R10, `scripts/idle_power.py` | not measured: its run had not finished | E6, `scripts/idle_power.py` |
+| idle power | at most 15% of full load | 7.1% for the standard cells (3.246 of 45.604 mW; 3.353 of 56.855 mW with the SRAMs' estimate) | R10, `scripts/idle_power.py` | 7.1% for the standard cells (3.247 of 46.053 mW) | E6, `scripts/idle_power.py` |
 | hold buffers | under 8% of cell area | 0.02% | R10 | 0.02% | E6 |
 | static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R10 | 0.055% | E6 |
 | DRC, LVS, antenna | clean | clean | R10 | clean | E6 |
