@@ -19,15 +19,17 @@ ECO_THREADS ?= $(NUM_CORES)
 # signoff started again on a build whose base is unchanged keeps its ECO.
 eco:
 	$(STAMP) $(ECO_WORK)/stamps/eco \
-	  --in $(FINAL_ODB) eco/eco.tcl $(ECO_SDC) $(SDC) \
+	  --in $(FINAL_ODB) eco/eco_guides.tcl eco/stale_nets.tcl eco/eco.tcl $(ECO_SDC) $(SDC) \
 	    $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
 	  --lines '^(?!\*DATE )' $(ECO_SPEF) \
 	  --value "$(TOOLS)" \
 	  --out $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def \
-	  -- sh -c 'mkdir -p $(ECO_LOGS) && ECO_BASE=$(FINAL_ODB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  -- sh -c 'mkdir -p $(ECO_LOGS) $(ECO_RESULTS) && ECO_BASE=$(FINAL_ODB) \
+	      ECO_START=$(ECO_RESULTS)/eco_start.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	      ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_VIEWS=$(SRAM_VIEWS) \
 	      ECO_THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME) \
-	      $(OPENROAD) -no_splash -exit eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1'
+	      sh -c "$(OPENROAD) -no_splash -exit eco/eco_guides.tcl > $(ECO_LOGS)/eco_guides.log 2>&1 \
+	        && $(OPENROAD) -no_splash -exit eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1"'
 	$(STAMP) $(ECO_WORK)/stamps/eco_gds \
 	  --in $(ECO_WORK)/stamps/eco \
 	  --out $(ECO_RESULTS)/6_final.gds \

@@ -1,7 +1,7 @@
 # Production ECO on the routed shimoni database: hold with 60 ps of
 # uncertainty and a 1.0 ns transition limit, by sizing and buffering only
 
-set base $::env(ECO_BASE)
+set base $::env(ECO_START)
 set results $::env(ECO_RESULTS)
 set reports $::env(ECO_REPORTS)
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -79,35 +79,21 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The final stage's touch-up sizes drivers on routed nets and keeps their
-# old guides, so a few pins' access points lie outside their net's guides,
-# and repair_design stops on such a net (RSZ-0074). Global routing skips nets
-# that have wires, so these nets are left out of the repair instead
-# (dont_touch until it ends). Sign-off times them from the extraction.
+# Nets that the start database (eco/eco_guides.tcl) routed globally again,
+# because their old guides missed a pin: they have no wires, are repaired
+# like every other net and are routed in detail at the end.
+source eco/stale_nets.tcl
 set stale {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  set guides [$net getGuides]
-  if {![llength $guides]} continue
-  foreach pin [$net getITerms] {
-    lassign [[$pin getInst] getLocation] x y
-    set reached 0
-    # access points count from the placed cell's lower-left corner, and a
-    # guide must reach one on its own layer
-    foreach access [$pin getPrefAccessPoints] {
-      lassign [$access getPoint] dx dy
-      set point [odb::new_Point [expr {$x + $dx}] [expr {$y + $dy}]]
-      set layer [$access getLayer]
-      foreach guide $guides {
-        if {[$guide getLayer] eq $layer && [[$guide getBox] intersects $point]} { set reached 1; break }
-      }
-      if {$reached} break
-    }
-    if {!$reached && [llength [$pin getPrefAccessPoints]]} { lappend stale $net; break }
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend stale $net
   }
 }
-foreach net $stale { $net setDoNotTouch 1 }
-puts $summary "nets whose guides miss a pin, left out of the repair: [llength $stale]\
+set left [stale_nets]
+if {[llength $left]} {
+  error "guides miss a pin on [join [lmap net $left { $net getName }] {, }]: eco/eco_guides.tcl did not run on $base"
+}
+puts $summary "nets without wires at the start, routed in detail at the end: [llength $stale]\
   ([join [lmap net $stale { $net getName }] {, }])"
 
 global_route -start_incremental
@@ -396,8 +382,6 @@ foreach inst [$block getInsts] {
 puts $summary "cells added [llength $added], resized [llength $resized], moved [llength $moved];\
   largest move [lindex $worst_move 0] sites and [lindex $worst_move 1] rows ([lindex $worst_move 2])"
 
-foreach net $stale { $net setDoNotTouch 0 }
-
 # new wiring for every net on a changed cell
 set nets {}
 foreach inst [concat $added $resized $moved] {
@@ -406,6 +390,7 @@ foreach inst [concat $added $resized $moved] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
 }
+foreach net $stale { dict set nets [$net getName] $net }
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

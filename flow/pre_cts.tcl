@@ -354,19 +354,26 @@ utl::info FLW 957 [format "sections fed from the clock pin: %s; latest sink %.2f
   [expr {[llength $private] ? [join $private ", "] : "none"}] [tcl::mathfunc::max {*}[dict values $latest]]]
 
 # balance between the sections
-# Sections that come in early by more than a stage get delay stages in front
-# of their root.
+# Each section gets as many delay stages in front of its root as keep its
+# latest sink within 0.06 ns after the tree's latest. Rounding down instead
+# left the port registers' section 0.2 ns early at global route (4 stages
+# for 4.9), and detailed routing took another 0.19 ns off its feed, which
+# put the routed skew at 0.601 ns at ss (run R10).
 set latest [section_latest]
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 set stages {}
 foreach root $roots {
   set name [lindex $root 3]
-  dict set stages $name [expr {int(($target - [dict get $latest $name]) / 0.22)}]
+  dict set stages $name [expr {int(($target + 0.06 - [dict get $latest $name]) / 0.22)}]
   utl::info FLW 953 [format "%s: latest sink %.2f ns at ss, %d delay stages" \
     $name [dict get $latest $name] [dict get $stages $name]]
 }
 foreach root $roots {
   delay_root [lindex $root 3] $root [dict get $stages [lindex $root 3]]
+}
+set latest [section_latest]
+dict for {name arrival} $latest {
+  utl::info FLW 958 [format "%s: latest sink %.2f ns at ss after balancing" $name $arrival]
 }
 
 # apb_clk, as one ungated section. Its driver takes its children within
