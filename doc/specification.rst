@@ -653,8 +653,9 @@ the farthest input read 1.078 ns at ss, over the production revision's
 Sections, ungated groups and SRAM branches are then balanced at ss with
 placement parasitics. Inside a section, a child whose earliest leaf is more
 than 0.3 ns ahead of the section's latest takes ``clkbuf_16`` delay stages of
-about 0.22 ns each, as many as its own latest leaf leaves room for. A section
-that comes in early by more than a stage takes the same in front of its gate.
+about 0.22 ns each, as many as its own latest leaf leaves room for. Each
+section then takes as many of the same stages in front of its gate as keep its
+latest sink within 0.06 ns after the tree's latest.
 Every sink should then lie between 3.0 and 3.40 ns at ss with global-route
 parasitics. Routing has added little or nothing to that figure so far: R5
 and R7 read 3.583 ns at global route and 3.515 ns with sign-off's extraction,
@@ -807,9 +808,16 @@ cells go wherever the placer finds room.
 Method
 ------
 
-The ECO is one OpenROAD session on the routed database:
+The ECO is two OpenROAD sessions on the routed database. The first
+(``eco/eco_guides.tcl``) finds the nets whose global-route guides miss every
+access point of one of their pins. The final stage's touch-up leaves a few
+such nets where it sizes a driver on a routed net, and the resizer can't
+build a net's tree from such guides (RSZ-0074). The session destroys those nets' wires and
+routes them globally again (global routing of a routed block routes only the
+nets without wires), and writes the start database. The second
+(``eco/eco.tcl``) stops if any net's guides still miss a pin, then:
 
-1. Read the three corners' Liberty, the base database, the functional SDC
+1. Read the three corners' Liberty, the start database, the functional SDC
    with ``scan_en`` and ``test_mode`` left free (as in the flow, so that shift
    paths are repaired too) and sign-off's SPEF of each corner.
 2. Hold the clock tree: its nets are dont_touch and flops and clock gates are
@@ -825,7 +833,8 @@ The ECO is one OpenROAD session on the routed database:
    cells may land far from where the repair put them and held cells change
    their nets; the ECO stops with an error if resized cells still lack room
    after the third.
-6. Destroy the wiring of every net on a new, resized or moved cell, end the
+6. Destroy the wiring of every net on a new, resized or moved cell (the
+   nets routed again in the first session have none), end the
    incremental global routing, route, and repair antennas with everything
    but the new diodes locked, routing again after each repair (at most five
    times).
