@@ -656,7 +656,7 @@ than 0.3 ns ahead of the section's latest takes ``clkbuf_16`` delay stages of
 about 0.22 ns each, as many as its own latest leaf leaves room for. Each
 section then takes as many of the same stages in front of its gate as keep its
 latest sink within 0.06 ns after the tree's latest.
-Every sink should then lie between 3.0 and 3.40 ns at ss with global-route
+Every sink should then lie between about 2.95 and 3.40 ns at ss with global-route
 parasitics. Routing has added little or nothing to that figure so far: R5
 and R7 read 3.583 ns at global route and 3.515 ns with sign-off's extraction,
 and the rebuilt tree read 3.413 ns at global route (C8) and 3.420 ns routed
@@ -664,11 +664,11 @@ and the rebuilt tree read 3.413 ns at global route (C8) and 3.420 ns routed
 at 0 and the 0.10 ns left to the specification's
 3.5 ns covers the production ECO (12 ps later than its base in E3 and E4,
 24 ps earlier in E5, at 3.396 ns) with more than 50 ps to spare. That
-also leaves about 0.45 ns of skew against its 0.6 ns at global route. Routed,
-the earliest sinks came in 0.1 ns earlier, and the skew read 0.532 ns in R8
-and 0.516 ns in E5; in R10 the earliest sink, an input-stream port register,
-came in 0.19 ns earlier (0.434 ns at global route), and the skew read
-0.601 ns, over the specification's 0.6 ns. A second
+also leaves the skew under 0.4 ns at global route, against its 0.6 ns.
+Routing has brought some sinks up to 0.19 ns earlier than global route
+estimates them, most of all the input-stream port registers' section (R10
+and R11), so the routed skew is up to 0.2 ns above the global-route figure:
+0.370 ns at global route and 0.417 ns routed in R11. A second
 gate level would not fit, which is why gating is done at the root. At tt a
 leaf of 16 pins within 70 um gives a clock-pin slew
 under 100 ps, against sign-off's 150 ps.

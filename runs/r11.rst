@@ -1,0 +1,119 @@
+======================================================
+R11 and E7: the base and production ECO of release 1.3
+======================================================
+
+R11 builds the base again from R10's placement, with the clock sections
+balanced more tightly, and E7 is the production ECO on it, with the nets
+whose guides miss a pin routed globally again and repaired. Both answer
+what R10 and E6 left open (runs/r10.rst): R10's clock skew of 0.601 ns at
+ss, and E6's transition of 1.136 ns on one net that its ECO left out of the
+repair. The RTL, constraints and every stage up to placement are R10's (the
+stamps of synthesis, floorplan and placement held), on the same machine, on
+8 threads.
+
+Changes
+=======
+
+Commit 97a72ef:
+
+* ``flow/pre_cts.tcl``: each clock section takes as many delay stages in
+  front of its gate as keep its latest sink within 0.06 ns after the tree's
+  latest, where it took as many as fit below it. In R10 the port
+  registers' section (``clk_common_4``, 33 sinks) got 4 stages for 4.9, so
+  it came in 0.2 ns early at global route, and detailed routing brought it
+  another 0.19 ns earlier. It now gets 5. The other sections keep their
+  stages.
+* ``eco/eco_guides.tcl`` (new, with ``eco/stale_nets.tcl``): a first
+  session of ``make eco`` finds the nets whose guides miss a pin's access
+  point, destroys their wires, routes them globally again and writes the
+  start database; ``eco/eco.tcl`` then repairs them with every other net
+  and routes them in detail. An incremental global route of those nets
+  (marked by a pin taken off and put back) rerouted none of them, and a
+  plain ``global_route`` on the routed block routed just those nets and
+  gave each guides that reach every pin. It runs in a session of its own,
+  since a session that has routed globally keeps only those nets' routes in
+  memory and the repair estimates every net from the database's guides.
+  ``eco/eco.tcl`` stops when any net's guides still miss a pin; run on
+  R10's database without the first session, it stopped with the six nets
+  named. A dry run of the repair on R10's database (``ECO_DRY_RUN``, 4
+  threads) left 0 pins over the transition limit with global-route
+  parasitics, where E6 had left 22.
+
+Base build
+==========
+
+``make WORK=build/pnr final`` at commit 97a72ef ran from the clock tree on.
+The tree step's balancing::
+
+    [INFO FLW-0953] clk_common_4: latest sink 2.19 ns at ss, 5 delay stages
+    [INFO FLW-0958] clk_common_4: latest sink 3.23 ns at ss after balancing
+
+The clock sinks' arrivals at ss (OpenSTA on each stage's database, every
+register and SRAM clock pin of ``clk``):
+
+====================================  ==============  ==============
+parasitics                            R10             R11
+====================================  ==============  ==============
+placement, after the tree step        2.878 - 3.319   2.962 - 3.319
+global route (``5_1_grt.odb``)        2.928 - 3.363   2.984 - 3.354
+sign-off's extraction (routed)        2.740 - 3.341   2.960 - 3.377
+====================================  ==============  ==============
+
+The port registers now read 2.985 to 3.176 ns routed (2.740 to 2.928 in
+R10). Their section again came in about 0.17 ns earlier routed than at
+global route, while the others moved by 0.05 ns or less; the cause was not
+traced. The earliest sink is now in ``clk_unwrap``.
+
+Global routing had no overflow, and the flow's last estimate before detailed
+routing read +0.060 ns at ss. Stage times: tree 6 min, global routing and
+repair 25 min, detailed routing 2 h 8 min with its antenna rounds, all on a
+machine that also ran other jobs for parts of that time. The final stage
+took three tries: the touch-up's detailed routing stopped with DRT-1231 on
+``u_apb_registers/prdata[5]$_DFFE_PN0P_/RESET_B``, then on
+``u_apb_registers/u_sweep_count_sync/stage[30]$_DFF_PN0_/RESET_B`` (R10's
+pin), and the third try, with both pins' nets routed again, routed clean
+(304, 81, 68 and 0 violations) in 14 min.
+
+Base sign-off
+=============
+
+``make signoff-spef``, then ``make signoff-base`` (4 threads, folder
+``build/signoff/full``, with ``--record``, 38 min) beside ``make
+WORK=build/pnr signoff-checks``, ``make views`` and ``make eco``::
+
+    PASS  electrical   19 of 19 items passed, 433 s
+    PASS  slack        48 of 48 items passed, 441 s
+    PASS  crossings    10 of 10 items passed, 504 s
+    PASS  mutants      2 of 2 items passed, 1522 s
+    PASS  drc          3 of 3 items passed, 2099 s
+    SIGNOFF PASS shimoni: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.187 ns at ss in mode ``func`` (``u_cordic_base/y_stage[0][45]`` to
+``u_cordic_base/y_stage[0][76]``), hold +0.038 ns at ff and +0.126 ns at tt
+(``u_unwrap_memory/bin[53]`` to a scan input of ``u_mult_base``), shift-mode
+setup +9.371 ns at ss. No pin over its slew, load or fanout limit; the worst
+slew is an SRAM address pin at 0.213 ns. Clock-pin slew at tt 78.2 ps at
+most. Static drop 0.055% with every met5 strap fed. DRC, LVS and antenna
+clean. Power 102.4 mW at tt on the workload (an estimate: the SRAMs' power
+is what their Liberty states). Mutants 26 of 30 and 18 of 20, the same
+survivors as R10. The figures were written to ``runs/signoff.csv``.
+
+The project's clock report on sign-off's parasitics (``make
+signoff-clock-report``)::
+
+    corner clock     sinks     min     max    skew  earliest / latest sink
+    ss     apb_clk     143   2.252   2.494   0.242  u_apb_registers/u_config_acknowledge_sync/stage[0]$_DFF_PN1_/CLK / u_apb_registers/prdata[28]$_DFFE_PN0P_/CLK
+    ss     clk        3879   2.960   3.377   0.417  u_unwrap_memory/bin[6]$_DFFE_PP_/CLK / u_mult_prev/ii_part[0][17]$_DFFE_PP_/CLK
+                         6   2.972   3.175          SRAM clk0 pins
+    ff     apb_clk     143   0.839   0.921   0.082  ...
+    ff     clk        3879   1.103   1.272   0.169  ...
+    gated flops 3705 of 4016, 92.3 %
+    clock_report: PASS
+
+The project's checks (``make WORK=build/pnr signoff-checks``): floorplan
+(0 failed), hold buffers (22, 0.04% of cell area), four-state (698
+samples), scan shift (1,222 bits through 9 chains, chain lengths as in R10)
+and idle power pass, and the 15 hand-off views passed their own check. Idle
+power (``scripts/idle_power.py``, 62 min, the workload run 50 min in
+Icarus) read 7.1% of full load for the standard cells (3.262 of 45.638 mW)
+and 5.9% with the SRAMs' estimate (3.368 of 56.889 mW).
