@@ -117,3 +117,96 @@ and idle power pass, and the 15 hand-off views passed their own check. Idle
 power (``scripts/idle_power.py``, 62 min, the workload run 50 min in
 Icarus) read 7.1% of full load for the standard cells (3.262 of 45.638 mW)
 and 5.9% with the SRAMs' estimate (3.368 of 56.889 mW).
+
+E7: the production ECO
+======================
+
+``make eco`` on R11's build (commit 97a72ef's ECO scripts, 8 threads) read
+sign-off's SPEF of R11 and took 82 minutes in all, beside R11's sign-off and
+checks. Its first session (``eco_guides.log``) found three nets whose guides
+miss a pin and routed them globally again, with no overflow. One of them,
+``u_mult_base/_00240_``, is on a driver that R11's touch-up sized; the
+other two (``base_even_write_data[6]``, ``u_mult_base/_06698_``, both also
+found in R10) were not traced. From the repair's summary (``eco_summary.log``)::
+
+    base, signoff's SPEF
+      ss_100C_1v60   setup +0.187 ns  hold +0.362 ns
+      ff_n40C_1v95   setup +4.193 ns  hold +0.018 ns
+      tt_025C_1v80   setup +3.580 ns  hold +0.106 ns
+      transition pins over: 2557
+    nets without wires at the start, routed in detail at the end: 3 (base_even_write_data\[6\], u_mult_base/_00240_, u_mult_base/_06698_)
+    cells added 555, resized 607, moved 235; largest move 5 sites and 1 rows (scan_in_5_buffer)
+    nets rerouted: 2555
+    after repair, global-route estimate
+      ss_100C_1v60   setup +0.061 ns  hold +0.407 ns
+      ff_n40C_1v95   setup +4.160 ns  hold +0.051 ns
+      tt_025C_1v80   setup +3.596 ns  hold +0.151 ns
+      transition pins over: 0
+
+The base's hold slack of +0.018 ns at ff is against the production
+revision's 60 ps uncertainty. The detailed route after the repair went from
+18,533 violations to 0 in nine iterations, and antenna repair took two more
+rounds of routing (28, then 4 nets); it ended with no violation and no
+antenna violation.
+
+``make signoff-eco`` (4 threads, folder ``build/signoff/eco``, with
+``--record``) failed the electrical check::
+
+    FAIL  electrical   17 of 19 items passed, 621 s
+        fail slew/func/ss_100C_1v60: 5 pins over; worst u_apb_registers/_861_/B 1.002 ns (at most 1), ANTENNA_1811/DIODE 1.002 ns (at most 1)
+        fail slew/shift/ss_100C_1v60: 5 pins over; worst u_apb_registers/_861_/B 1.002 ns (at most 1), ANTENNA_1811/DIODE 1.002 ns (at most 1)
+    SIGNOFF FAIL shimoni_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+Every pin over the limit is on ``net123``, which the input buffer
+``input124`` (``buf_2``, at the south edge) drives about 520 um north to
+``u_apb_registers/_861_``, ``u_apb_registers/place4245`` and two antenna
+diodes. The ECO changed none of those cells (the base's DEF and E7's list
+them with the same cells and places), and the net's wiring is the base's,
+where the limit is 1.5 ns. The repair estimates unchanged nets from the
+base's global routes and repairs to 0.8 ns (a 20% margin). On R11's
+database at ss, with the ECO's constraints, ``report_checks`` through
+``u_apb_registers/_861_/B`` gives ``input124/X`` a load of 0.097 pF with
+the global-route estimate and 0.127 pF with sign-off's SPEF (falling slew
+0.416 against 0.540 ns on that path), so the estimate reads the net about
+a quarter lighter than it is and its slew under the repair's target.
+Neither the net nor its cells are dont_touch. E6's net,
+``u_section_enables/net4107``, is no longer over.
+
+From sign-off's timing reports (``build/signoff/eco/timing``): setup
++0.219 ns at ss in mode ``func``, hold +0.049 ns at ff and +0.136 ns at tt
+with the revision's 60 ps uncertainty, shift-mode setup +9.376 ns at ss.
+The frozen layout is unchanged (``frozen`` passed). The project's checks
+(``make signoff-eco``): ECO constraints and ECO changes pass (79,270 base
+cells counted; 605 added and 607 resized, 1.53%; largest move 5 sites and
+1 row; no macro or clock-tree cell changed), hold buffers 36 (0.07%),
+four-state (698 samples) and scan shift (1,222 bits) pass. The 15 hand-off views pass their own
+check. DRC, LVS and antenna are clean, static drop 0.055%, clock-pin slew
+at tt 78.7 ps at most, no pin over its load limit, and sign-off's own change
+figure is 1.46%. The figures were written to ``runs/signoff.csv``. The
+project's clock report passes: skew 0.409 ns and insertion 2.961 to
+3.369 ns at ss, 0.163 ns at ff, 92.3% of the flops gated. E7's idle-power
+run was still running when this record was written; its result is not
+recorded here.
+
+Release runs
+============
+
+``signoff run signoff/shimoni.toml -D work=pnr -j 4 --release --out
+build/signoff/release_base`` on R11's build::
+
+    SIGNOFF PASS shimoni: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/shimoni_eco.toml -D work=pnr -j 4 --release --out
+build/signoff/release_eco``, started beside ``make signoff-eco``, failed
+the same electrical items.
+
+Open
+====
+
+* E7's transition on ``net123`` (1.002 ns against 1.0 ns): the ECO has to
+  judge the nets that it leaves unchanged by sign-off's SPEF, not by the
+  global-route estimate, and repair those over the margin (here a larger
+  drive for ``input124`` or a buffer on the net); then ``make eco`` again
+  on R11's build and sign-off of the revision.
+* The port registers' section came in about 0.17 ns earlier routed than at
+  global route in R10 and R11; the cause was not traced.
