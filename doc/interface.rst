@@ -105,13 +105,14 @@ Counting ``apb_clk`` edges from the first one after the change on the core
 side (``rst_n`` falling, the core's release, or edge E + 1 after the edge E
 that takes a TLAST), reads of CORE_RESET and BASELINE_VALID set up at the
 first two return the old value, the third either, and later ones the new
-value. A new SWEEP_COUNT is read one edge later: the first three return the
-old count, the fourth either, and later ones the new count. SWEEP_COUNT reads
-0 while CORE_RESET reads 1. An error bit is set for reads set up at the sixth
+value. A count that moves at edge E + 1 is read one edge later: the first
+three return the old count, the fourth either, and later ones the new count.
+After ``rst_n`` falls, SWEEP_COUNT reads 0 from the read at which CORE_RESET
+reads 1. An error bit is set for reads set up at the sixth
 ``apb_clk`` edge after the ``clk`` edge that follows the offending beat (for a
 gap, the first idle cycle), or later, and may be at the fifth. A length error
-that follows another within two ``clk`` cycles is reported up to two ``clk``
-cycles later. After a good capture sweep whose TLAST is taken at edge E,
+that comes four ``clk`` cycles or less after another is reported up to two
+``clk`` cycles later. After a good capture sweep whose TLAST is taken at edge E,
 CAPTURE_BUSY reads 0 in reads set up 240 ns or more after E, and never before
 BASELINE_VALID reads 1.
 
@@ -205,7 +206,7 @@ Where requests meet
    * - Unwrap write meets a read on its bank
      - The write waits one cycle in the bank's hold register. It is never lost.
    * - Core reset alone
-     - Pipeline, outputs, baseline valid, capture state and count are cleared. Registers on the APB side keep their values and are sent to the core again, in effect from the first sweep that starts 256 clk cycles or more after ``rst_n`` rises. Outputs are zero until a new capture. Sticky errors are not set by the reset. An error less than six ``clk`` cycles before ``rst_n`` falls may be lost, and a length error that follows another within two ``clk`` cycles, less than eight.
+     - Pipeline, outputs, baseline valid, capture state and count are cleared. Registers on the APB side keep their values and are sent to the core again, in effect from the first sweep that starts 256 clk cycles or more after ``rst_n`` rises. Outputs are zero until a new capture. Sticky errors are not set by the reset. An error less than six ``clk`` cycles before ``rst_n`` falls may be lost, and a length error that comes four ``clk`` cycles or less after another, less than eight.
    * - APB reset alone
      - THRESHOLD, SCALE, sticky errors and the capture request return to reset values. The defaults reach the core and apply from the first sweep that starts 256 clk cycles or more after ``apb_rst_n`` rises. Errors in the stream during the APB reset, and in the four ``apb_clk`` cycles after it, may be lost. The stream runs on.
    * - Access in the first APB cycle after ``apb_rst_n`` rises
