@@ -822,17 +822,25 @@ nets without wires), and writes the start database. The second
    paths are repaired too) and sign-off's SPEF of each corner.
 2. Hold the clock tree: its nets are dont_touch and flops and clock gates are
    dont_use, and every clock-tree cell is compared after each repair.
-3. Remove the fill, start incremental global routing and estimate every net
-   from the base's global routes.
-4. Repair transition and load (20% margin), setup (0.1 ns margin) and hold
-   (50 ps margin), and put a delay cell at any hold endpoint that the repair
-   leaves.
+3. Mark the nets whose slew in the SPEF is over the repair's target of
+   0.8 ns (``eco/spef_nets.tcl``). Remove the fill, start incremental global
+   routing and estimate every net from the base's global routes. A marked
+   net that the estimate reads lighter than the SPEF gets the target scaled
+   by estimate / SPEF, since the estimate alone would leave it as it is.
+4. Repair transition and load (20% margin, and each marked net again from
+   its driver at its scaled target, buffered where its driver is held),
+   setup (0.1 ns margin) and hold (50 ps margin), and put a delay cell at any
+   hold endpoint that the repair leaves.
 5. Place the new cells with every other cell locked, then the resized cells
    as above, each in the orientation of the row that it lands in.
    Further rounds (at most three in all) repair and place again, since new
    cells may land far from where the repair put them and held cells change
-   their nets; the ECO stops with an error if resized cells still lack room
-   after the third.
+   their nets; resized cells still without room after the third keep their
+   own cell or the smaller drive that fitted, with a warning (FLW-0979).
+   The ECO stops with an error if a marked net's slew as sign-off would
+   read it (the estimate times the base's SPEF / estimate ratio) is over
+   the 1.0 ns limit after the repair. The same check, applied before the
+   repair, must find every marked net that the SPEF puts over the limit.
 6. Destroy the wiring of every net on a new, resized or moved cell (the
    nets routed again in the first session have none), end the
    incremental global routing, route, and repair antennas with everything

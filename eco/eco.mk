@@ -19,7 +19,7 @@ ECO_THREADS ?= $(NUM_CORES)
 # signoff started again on a build whose base is unchanged keeps its ECO.
 eco:
 	$(STAMP) $(ECO_WORK)/stamps/eco \
-	  --in $(FINAL_ODB) eco/eco_guides.tcl eco/stale_nets.tcl eco/eco.tcl $(ECO_SDC) $(SDC) \
+	  --in $(FINAL_ODB) eco/eco_guides.tcl eco/stale_nets.tcl eco/spef_nets.tcl eco/eco.tcl $(ECO_SDC) $(SDC) \
 	    $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
 	  --lines '^(?!\*DATE )' $(ECO_SPEF) \
 	  --value "$(TOOLS)" \

@@ -79,6 +79,21 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Nets that sign-off's SPEF puts over the repair's transition target. The
+# repair estimates nets from the base's global routes, and these read some
+# nets lighter than the SPEF: R11's net123 reads 0.96 ns from the SPEF and
+# 0.74 ns from the estimate, so a repair to 0.8 ns left it as it was and
+# sign-off found it at 1.002 ns (E7). Each such net that the estimate reads
+# lighter is repaired from its driver pin in every round with its target
+# scaled by estimate / SPEF (eco/spef_nets.tcl).
+source eco/spef_nets.tcl
+set sdc [open constraints/eco/shimoni_eco_func.sdc]
+if {![regexp {set_max_transition\s+([0-9.]+)} [read $sdc] -> slew_limit]} { error "no set_max_transition in the ECO's SDC" }
+close $sdc
+set slew_target [expr {0.8 * $slew_limit}]
+set spef_nets [spef_nets_over $slew_target]
+puts $summary "nets over [format %.2f $slew_target] ns in sign-off's SPEF: [dict size $spef_nets]"
+
 # Nets that the start database (eco/eco_guides.tcl) routed globally again,
 # because their old guides missed a pin: they have no wires, are repaired
 # like every other net and are routed in detail at the end.
@@ -206,8 +221,11 @@ proc repair_held_nets {insts} {
       set sta_net [sta::find_net [$net getName]]
       if {$sta_net eq "NULL"} { error "net [$net getName] of held cell [$inst getName] not found in the timing graph" }
       $inst setDoNotTouch 1
-      # no wire-length limit, slew and load margins of 20 % as in repair_design above
-      rsz::repair_net_cmd $sta_net 0 20 20
+      # no wire-length limit, slew and load margins of 20 % as in repair_design
+      # above, or the scaled slew margin of a net over its target in the SPEF
+      set margin 20
+      if {[dict exists $::spef_margins [$pin getName /]]} { set margin [dict get $::spef_margins [$pin getName /]] }
+      rsz::repair_net_cmd $sta_net 0 $margin 20
       $inst setDoNotTouch 0
       incr nets
     }
@@ -239,12 +257,29 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # look free: a trial that way left 117 pins over the limit and a setup miss
 # of 0.2 ns. Slew, load and hold margins are the base flow's.
 set max_rounds 3
+set spef_margins {}
 for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
-  if {$round == 1} { puts $summary [timing_summary "base, global-route estimate"] }
+  if {$round == 1} {
+    puts $summary [timing_summary "base, global-route estimate"]
+    set spef_margins [spef_margins $spef_nets $slew_target $slew_limit]
+    set over [spef_nets_left $spef_nets $spef_margins $slew_target $slew_limit]
+    set expected [llength [lmap driver [dict keys $spef_margins] {
+      if {[lindex [dict get $spef_nets $driver] 0] > $slew_limit} { set driver } else continue
+    }]]
+    puts $summary "of those, read lighter by the estimate: [dict size $spef_margins], margins\
+      [spef_margin_range $spef_margins] %; over the limit before the repair: [llength $over] by the check,\
+      $expected in the SPEF"
+    # the check after the repair must find the unrepaired nets over the limit
+    if {[llength $over] != $expected} { error "check of the SPEF nets finds [llength $over] unrepaired nets over the limit, the SPEF $expected" }
+  }
   repair_design -slew_margin 20 -cap_margin 20
   lassign [repair_held_nets [restore_held]] nets buffers
   if {$nets} { puts $summary "round $round: $nets nets of held cells repaired again, $buffers buffers" }
+  set count [llength [$block getInsts]]
+  lassign [repair_spef_nets $spef_margins] nets resized
+  puts $summary "round $round: $nets SPEF nets repaired at their scaled target, $resized drivers resized,\
+    [expr {[llength [$block getInsts]] - $count}] buffers"
   repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
@@ -398,6 +433,13 @@ dict for {name net} $nets {
 puts $summary "nets rerouted: [dict size $nets]"
 estimate_parasitics -global_routing
 puts $summary [timing_summary "after repair, global-route estimate"]
+set over [spef_nets_left $spef_nets $spef_margins $slew_target $slew_limit]
+if {[llength $over]} {
+  puts $summary "SPEF nets over the limit after the repair, estimate scaled by SPEF / estimate: [join $over {, }]"
+  close $summary
+  error "[llength $over] nets over the transition limit after the repair, estimate scaled by SPEF / estimate: [join $over {, }]"
+}
+puts $summary "SPEF nets over the limit after the repair, estimate scaled by SPEF / estimate: 0"
 close $summary
 if {[info exists ::env(ECO_DRY_RUN)]} { exit }
 
