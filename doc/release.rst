@@ -2,6 +2,109 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 of Shimoni-SE delivers both revisions of the block ``shimoni``
+from runs R11 and E8, both signed off, with every project check passing on
+both: the base revision ``shimoni`` (engineering samples) and the production
+revision ``shimoni_eco``, a hold-and-transition ECO on the base's routed
+layout. Its release commit is the one that adds this note. It supersedes release 1.2, whose RTL has the two
+status-crossing faults of design review F15 and F16: LENGTH_ERROR can stay
+clear after two length errors one ``clk`` cycle apart, and a read of
+SWEEP_COUNT at a core reset can return a count that never existed.
+
+How it was built
+----------------
+
+The RTL is the frozen RTL with the two crossings mended (commit f43c6d9;
+the interface's status latencies follow it). One build folder, on 8
+threads, holds both layouts:
+
+- R10's third build (runs/r10.rst) ran ``make WORK=build/pnr final`` from
+  an empty build folder at commit 3d52f3c's flow inputs. Its synthesis,
+  floorplan and placement are the release's.
+- R11 (runs/r11.rst) ran ``make WORK=build/pnr final`` in that folder at
+  commit 97a72ef, whose clock-tree step balances the clock sections within
+  0.06 ns of the latest sink. The stamps of synthesis, floorplan and
+  placement held, so those stages were not built again; the clock tree,
+  global and detailed routing and the final stage were. ``make
+  signoff-spef``, ``make signoff-base``, ``make WORK=build/pnr
+  signoff-checks`` and ``make views`` signed the base off and ran its
+  checks and views.
+- E8 (runs/r11.rst) ran ``make eco`` and ``make signoff-eco`` in the same
+  folder at commit ae9d328, whose ECO also repairs the nets that sign-off's
+  SPEF puts over its target. E7, the ECO of commit 97a72ef on the same
+  base, was replaced in the folder.
+
+At commit ae9d328 every stamp of the base's stages and of the ECO held on
+that folder (a check of each stamp against the inputs), so each database
+is what the committed inputs build from the stages before it. ``make
+signoff`` as one invocation does not complete at present, because its
+release 2.0 steps are not finished; the last exit 0 of the whole target was
+run R9, on release 1.2's RTL.
+
+``signoff run --release`` on both configurations, on that build, each with
+its own ``--out``, at commit ae9d328:
+
+::
+
+    SIGNOFF PASS shimoni: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS shimoni_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+With ``--release`` an open item counts as failed; neither configuration has
+one. The record of the figures against ``runs/signoff.csv`` passed on both.
+
+What is delivered
+-----------------
+
+For each revision, built under ``build/handoff/shimoni`` and
+``build/handoff/shimoni_eco`` and not kept in the repository: the GDS, an
+abstract LEF, Liberty timing models at ss and ff (one corner a session, from
+an SDC without ``set_driving_cell``), the Verilog netlist with and without
+supply pins, SPEF at ss, tt and ff, and the SDC of each mode.
+``scripts/check_views.py`` passed on both (15 views, 0 problems each; the
+base's from ``make views`` in R11, the revision's inside E8's ``make
+signoff-eco``). The integration notes (doc/integration.rst) describe the
+pins, supplies, clocks, port budgets, resets, test mode and views.
+
+What is signed off
+------------------
+
+=================  =====================================================  =============
+revision           result                                                 run
+=================  =====================================================  =============
+``shimoni``        SIGNOFF PASS; setup +0.187 ns and hold +0.038 ns,      R11
+                   no pin over 1.5 ns; clock skew 0.417 ns and
+                   insertion 3.377 ns at ss
+``shimoni_eco``    SIGNOFF PASS; setup +0.244 ns and hold +0.049 ns       E8
+                   (60 ps uncertainty), no pin over 1.0 ns, 1.79% of the
+                   instances changed, frozen layout intact; clock skew
+                   0.407 ns and insertion 3.373 ns at ss
+=================  =====================================================  =============
+
+Project checks on both revisions: clock report (insertion, skew, gated
+flops), hold buffers, idle power, four-state reset, scan shift and views;
+on the base also the floorplan check, and on the revision the ECO
+constraints and changes. All passed. Idle power is 7.1% of full load for the
+standard cells in both (R11 3.262 of 45.638 mW, E8 3.263 of 46.197 mW).
+
+What stays open
+---------------
+
+- ``make signoff`` does not complete as one invocation while its release
+  2.0 steps are unfinished; the release's layouts were built by the
+  targets of its base and production steps in one folder (above).
+- The release 2.0 revision (FADE_COUNT) is not laid out; its function
+  checks pass on the patched copy of the mended RTL (runs/r10.rst).
+- The port registers' clock section comes about 0.17 ns earlier routed than
+  at global route (R10, R11); the cause was not traced. R11's skew is
+  0.417 ns with it.
+
+Timing and power through the SRAMs rest on their typical-only Liberty and
+are estimates; the static drop (0.055%) is a lower bound, since every met5
+strap was fed.
+
 Release 1.2
 ===========
 

@@ -1,10 +1,13 @@
-======================================================
-R11 and E7: the base and production ECO of release 1.3
-======================================================
+============================================================
+R11, E7 and E8: the base and production ECO of release 1.3
+============================================================
 
 R11 builds the base again from R10's placement, with the clock sections
 balanced more tightly, and E7 is the production ECO on it, with the nets
-whose guides miss a pin routed globally again and repaired. Both answer
+whose guides miss a pin routed globally again and repaired. E8 is the
+production ECO on the same build again, with the nets that sign-off's SPEF
+puts over the repair's target repaired as well; R11 and E8 are release
+1.3. Both answer
 what R10 and E6 left open (runs/r10.rst): R10's clock skew of 0.601 ns at
 ss, and E6's transition of 1.136 ns on one net that its ECO left out of the
 repair. The RTL, constraints and every stage up to placement are R10's (the
@@ -91,8 +94,10 @@ WORK=build/pnr signoff-checks``, ``make views`` and ``make eco``::
 Setup +0.187 ns at ss in mode ``func`` (``u_cordic_base/y_stage[0][45]`` to
 ``u_cordic_base/y_stage[0][76]``), hold +0.038 ns at ff and +0.126 ns at tt
 (``u_unwrap_memory/bin[53]`` to a scan input of ``u_mult_base``), shift-mode
-setup +9.371 ns at ss. No pin over its slew, load or fanout limit; the worst
-slew is an SRAM address pin at 0.213 ns. Clock-pin slew at tt 78.2 ps at
+setup +9.371 ns at ss. No pin over its slew, load or fanout limit. Sign-off's
+slew listing, ordered by slack against each pin's Liberty limit, starts
+with SRAM address pins (0.213 ns, where the SRAM model states 0.04 ns;
+sign-off judges them at the design's 1.5 ns). Clock-pin slew at tt 78.2 ps at
 most. Static drop 0.055% with every met5 strap fed. DRC, LVS and antenna
 clean. Power 102.4 mW at tt on the workload (an estimate: the SRAMs' power
 is what their Liberty states). Mutants 26 of 30 and 18 of 20, the same
@@ -188,25 +193,115 @@ project's clock report passes: skew 0.409 ns and insertion 2.961 to
 run was still running when this record was written; its result is not
 recorded here.
 
+E8: the production ECO judged by the SPEF
+=========================================
+
+Commit ae9d328 changes the ECO alone (``eco/eco.tcl``, ``eco/spef_nets.tcl``
+new, ``eco/eco.mk``); no input of a base stage changed, and a check of
+every base stamp on R11's build at that commit found each one held. With
+sign-off's SPEF read, the ECO marks the signal nets that it may change
+whose slew is over the repair's 0.8 ns target. After the first
+global-route estimate, each marked net that the estimate reads lighter
+than the SPEF is repaired from its driver pin in every round with the
+target scaled by estimate / SPEF (a held driver is dont_touch meanwhile,
+so its net is buffered). After the repair the ECO stops if a marked net's
+slew, scaled back by the same ratio, is over 1.0 ns; before the repair the
+same check must find every marked net that the SPEF puts over 1.0 ns.
+
+A first dry run of the repair (``ECO_DRY_RUN``, 8 threads) checked the
+marked nets against their scaled 0.8 ns target instead and stopped on four
+nets 8 to 30 ps over it after the new cells were placed (for example
+``u_cordic_prev/_12735_/Y``, 0.816 against 0.786 ns); those are within the
+limit once scaled back, so the check now holds the limit, as the repair of
+every other net is held after placement.
+
+``make eco`` on R11's build at commit ae9d328 (8 threads) took 84 minutes.
+The first session routed the same three nets globally again. From the
+repair's summary (``eco_summary.log``)::
+
+    nets over 0.80 ns in sign-off's SPEF: 1057
+    of those, read lighter by the estimate: 745, margins 20.1-44.5 %; over the limit before the repair: 251 by the check, 251 in the SPEF
+    round 1: 745 SPEF nets repaired at their scaled target, 140 drivers resized, 38 buffers
+    round 1: 256 resized cells without room at the repair's size; 2 took a smaller drive, 254 their own cells
+    round 2: 189 nets of held cells repaired again, 189 buffers
+    round 2: 745 SPEF nets repaired at their scaled target, 0 drivers resized, 34 buffers
+    round 3: 745 SPEF nets repaired at their scaled target, 0 drivers resized, 0 buffers
+    hold endpoints mended by hand: 0; held cells: 259, 2 at a smaller drive, 257 at their own cells
+    cells added 636, resized 712, moved 283; largest move 5 sites and 1 rows (scan_in_5_buffer)
+    nets rerouted: 2943
+    after repair, global-route estimate
+      ss_100C_1v60   setup +0.061 ns  hold +0.407 ns
+      ff_n40C_1v95   setup +4.160 ns  hold +0.050 ns
+      tt_025C_1v80   setup +3.596 ns  hold +0.151 ns
+      transition pins over: 0
+    SPEF nets over the limit after the repair, estimate scaled by SPEF / estimate: 0
+
+``net123`` (0.96 ns in the SPEF, 0.74 ns estimated) got a ``buf_4`` for
+``input124``, two sites from its place. The detailed route went from
+21,657 violations to 0 in 13 iterations, and antenna repair took two more
+rounds of routing (27, then 8 nets); it ended with no violation and no
+antenna violation.
+
+``make signoff-eco`` (4 threads, folder ``build/signoff/eco``, with
+``--record``, 35 minutes)::
+
+    PASS  electrical   19 of 19 items passed, 720 s
+    PASS  slack        48 of 48 items passed, 721 s
+    PASS  frozen       6 of 6 items passed, 443 s
+    PASS  drc          3 of 3 items passed, 2108 s
+    SIGNOFF PASS shimoni_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.244 ns at ss in mode ``func`` (the path of R11's worst, in
+``u_cordic_base``), hold +0.049 ns at ff and +0.138 ns at tt with the
+revision's 60 ps uncertainty (``u_trace_memory/base_odd_data[17]`` to a
+scan input of ``u_mult_base``), shift-mode setup +9.371 ns at ss. No pin
+over its slew, load or fanout limit; sign-off's slew listing starts, as
+R11's, with SRAM address pins (0.212 ns at ss, judged at 1.0 ns). Clock-pin slew at tt 78.8 ps at most. Static drop
+0.055% with every met5 strap fed. DRC, LVS and antenna clean, frozen layout
+intact, sign-off's own change figure 1.70%. Power 102.9 mW at tt on the
+workload (an estimate, as R11's). The figures were written to
+``runs/signoff.csv``.
+
+The project's clock report on sign-off's parasitics passes: skew 0.407 ns
+and insertion 2.966 to 3.373 ns at ss, 0.163 ns at ff, 92.3% of the flops
+gated. The project's checks (``make signoff-eco``): ECO constraints pass;
+ECO changes pass (79,270 base cells counted, 710 added with the antenna
+diodes and 712 resized, 1.79% against 3%; 283 other cells moved, largest
+move 5 sites and 1 row; no macro or clock-tree cell changed); hold buffers
+36 (0.07%), four-state (698 samples) and scan shift (1,222 bits through 9
+chains) pass, and the 15 hand-off views pass their own check.
+Idle power (``scripts/idle_power.py``, 52 min, the workload run 41 min in
+Icarus) read 7.1% of full load for the standard cells (3.263 of 46.197 mW)
+and 5.9% with the SRAMs' estimate (3.369 of 57.449 mW). ``make
+signoff-eco`` exited 0.
+
 Release runs
 ============
 
 ``signoff run signoff/shimoni.toml -D work=pnr -j 4 --release --out
-build/signoff/release_base`` on R11's build::
+build/signoff/release_base`` on R11's build, beside E7's sign-off, and
+again at commit ae9d328 after E8's::
 
     SIGNOFF PASS shimoni: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Both gave this line; the second's record of the figures against
+``runs/signoff.csv`` passed (23 items).
+
 ``signoff run signoff/shimoni_eco.toml -D work=pnr -j 4 --release --out
-build/signoff/release_eco``, started beside ``make signoff-eco``, failed
-the same electrical items.
+build/signoff/release_eco`` on E7, started beside ``make signoff-eco``,
+failed the same electrical items as E7's sign-off. The same run on E8, at
+commit ae9d328, beside E8's ``make signoff-eco``::
+
+    SIGNOFF PASS shimoni_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its record of the figures against ``runs/signoff.csv`` passed.
 
 Open
 ====
 
-* E7's transition on ``net123`` (1.002 ns against 1.0 ns): the ECO has to
-  judge the nets that it leaves unchanged by sign-off's SPEF, not by the
-  global-route estimate, and repair those over the margin (here a larger
-  drive for ``input124`` or a buffer on the net); then ``make eco`` again
-  on R11's build and sign-off of the revision.
 * The port registers' section came in about 0.17 ns earlier routed than at
   global route in R10 and R11; the cause was not traced.
+* The ECO's SPEF margins take the ratio of estimate to SPEF of a marked
+  net in the base and apply it to the net as repaired; a rerouted net may
+  read differently. E8's sign-off found no pin over 1.0 ns, so no case of it
+  was seen.

@@ -27,18 +27,18 @@ shimoni_eco,bench_idle_start_ns,174932
 shimoni_eco,bench_latency_cycles,30
 shimoni_eco,bench_sweep_cycles,1024
 shimoni_eco,bench_window_bins,8
-shimoni_eco,cell_area_um2,518490
+shimoni_eco,cell_area_um2,519786
 shimoni_eco,core_area_um2,2.81291e+06
 shimoni_eco,die_area_um2,2.91224e+06
-shimoni_eco,eco_change_pct,1.46495
+shimoni_eco,eco_change_pct,1.69893
 shimoni_eco,excepted_endpoints,196
 shimoni_eco,exceptions,19
-shimoni_eco,hold_slack_ns,0.048658
+shimoni_eco,hold_slack_ns,0.04928
 shimoni_eco,latency_beyond_half_window,26
 shimoni_eco,max_delays_ns,12.2
 shimoni_eco,period_ns,12.207
-shimoni_eco,power_mw,102.86
-shimoni_eco,setup_slack_ns,0.219227
+shimoni_eco,power_mw,102.948
+shimoni_eco,setup_slack_ns,0.244495
 shimoni_eco,synth_cells,75240
 shimoni_eco,timed_endpoints,23900
-shimoni_eco,wire_length_um,2.19664e+06
+shimoni_eco,wire_length_um,2.19678e+06

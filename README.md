@@ -17,51 +17,41 @@ build), without the power grid.
 
 ## Status
 
-Release 1.2 (commit a86d52d, runs R8 and E5, [release note](doc/release.rst))
-is the last release: both revisions signed off, every project check passing
-on both. Its RTL is from before the mend of two status crossings (design
-review F15 and F16, [RTL changes after the freeze](#rtl-changes-after-the-freeze)),
-so it has both faults: LENGTH_ERROR can stay clear after two length errors
-one `clk` cycle apart, and a read of SWEEP_COUNT at a core reset can return
-a count that never existed.
-
-The mended RTL is laid out in run R11 (the base) with the production ECO on
-it in run E7 ([runs/r11.rst](runs/r11.rst)). The base is signed off and
-passes every project check; the production revision misses its 1.0 ns
-maximum transition by 2 ps on one net, so they are not a release.
+Release 1.3 (runs R11 and E8, [release note](doc/release.rst)) is the last
+release: both revisions signed off, every project check passing on both,
+from the RTL with the two status crossings mended (design review F15 and
+F16, [RTL changes after the freeze](#rtl-changes-after-the-freeze)). It
+supersedes release 1.2 (commit a86d52d, runs R8 and E5), whose RTL has both
+faults: LENGTH_ERROR can stay clear after two length errors one `clk` cycle
+apart, and a read of SWEEP_COUNT at a core reset can return a count that
+never existed.
 
 - Base `shimoni` (R11, `make WORK=build/pnr final` at commit 97a72ef's
-  flow inputs, then `make signoff-base`): SIGNOFF PASS, 29 checks passed,
-  and 30 with `--release`. Setup +0.187 ns at ss, hold +0.038 ns at ff, no
-  pin over 1.5 ns. The project's clock report passes: skew 0.417 ns and
-  insertion 2.960 to 3.377 ns at ss. The floorplan, hold-buffer, four-state
-  and scan-shift checks pass, and the 15 hand-off views. Idle power is 7.1%
-  of full load for the standard cells (3.262 of 45.638 mW; 3.368 of
-  56.889 mW with the SRAMs' estimate).
-- Production `shimoni_eco` (E7, `make eco` and `make signoff-eco` on R11's
-  build): sign-off fails its electrical check with 5 pins over the
-  revision's 1.0 ns maximum transition at ss, all on one net, `net123`, which
-  the input buffer `input124` drives about 520 um up to
-  `u_apb_registers/_861_` (1.002 ns at most). The ECO left that net and its
-  cells as the base has them: its repair estimates unchanged nets from the
-  base's global routes, which read this net's load at 0.097 pF against
-  0.127 pF in sign-off's SPEF, so its slew fell under the repair's 0.8 ns
-  target. Setup +0.219 ns at ss and hold +0.049 ns at ff with 60 ps of
-  uncertainty (sign-off's timing reports). The ECO changed 1.53% of the
-  instances (605 added, 607 resized), and the ECO constraint, ECO change,
-  hold-buffer, four-state and scan-shift checks pass. The 15 hand-off views pass their own check. Sign-off's DRC, LVS,
-  antenna, frozen-layout and the other checks pass (`SIGNOFF FAIL
-  shimoni_eco (not signed off): 29 passed; failed: electrical`). The project's
-  clock report passes (skew 0.409 ns, insertion 3.369 ns at ss). Its
-  idle-power run had not finished when this record was written, so its
-  figure is not given here.
+  flow inputs, then `make signoff-base`; [runs/r11.rst](runs/r11.rst)):
+  SIGNOFF PASS, 29 checks passed, and 30 with `--release`. Setup +0.187 ns
+  at ss, hold +0.038 ns at ff, no pin over 1.5 ns. The project's clock
+  report passes: skew 0.417 ns and insertion 2.960 to 3.377 ns at ss. The
+  floorplan, hold-buffer, four-state and scan-shift checks pass, and the 15
+  hand-off views. Idle power is 7.1% of full load for the standard cells
+  (3.262 of 45.638 mW; 3.368 of 56.889 mW with the SRAMs' estimate).
+- Production `shimoni_eco` (E8, `make eco` and `make signoff-eco` on R11's
+  build at commit ae9d328): SIGNOFF PASS, 30 checks passed, and 31 with
+  `--release`. Setup +0.244 ns at ss, hold +0.049 ns at ff with 60 ps of
+  uncertainty, no pin over 1.0 ns. The ECO changed 1.79% of the instances
+  (710 added with their antenna diodes, 712 resized), and the ECO
+  constraint, ECO change, hold-buffer, four-state and scan-shift checks
+  pass, and the 15 hand-off views. The project's clock report passes (skew
+  0.407 ns, insertion 2.966 to 3.373 ns at ss). Idle power is 7.1% of full load for the
+  standard cells (3.263 of 46.197 mW; 3.369 of 57.449 mW with the SRAMs'
+  estimate).
 
-The first layout of the mended RTL, R10 with its ECO E6
-([runs/r10.rst](runs/r10.rst)), missed the specification's clock skew by
-1 ps (0.601 ns) and, in the production revision, the 1.0 ns transition
-limit on one net that its ECO left out of the repair. R11 balances the clock
-sections more tightly and meets the skew; E7 routes such nets globally again
-and repairs them, and E6's net is no longer over.
+The ECO judges each net by sign-off's SPEF of the base as well as by the
+global-route estimate that it repairs with: E7, the ECO on the same build
+before that, missed the 1.0 ns transition by 2 ps on one net that the
+estimate read a quarter lighter than the SPEF. The first layout of the
+mended RTL, R10 with its ECO E6 ([runs/r10.rst](runs/r10.rst)), missed the
+specification's clock skew by 1 ps (0.601 ns); R11 balances the clock
+sections more tightly.
 
 Release 2.0 is in preparation and not signed off. It adds FADE_COUNT, the
 number of faded bins of each sweep, to the production revision as a
@@ -80,43 +70,44 @@ to F14): 3.420 ns in R8 and 3.377 ns in R11, at ss.
 
 `make signoff` runs the base, the production ECO and the release 2.0 ECO
 with their sign-offs, checks and views. It does not complete at present: its
-release 2.0 steps are not finished ([F1](runs/f1.rst)). R11 and E7 ran its
+release 2.0 steps are not finished ([F1](runs/f1.rst)). R11 and E8 ran its
 base and production steps by their own targets (`final`, `signoff-spef`,
 `signoff-base`, `signoff-checks`, `views`, `eco`, `signoff-eco`) in one build
 folder. The last exit 0 of the whole target was run R9 (commit 4f2d728, the
 RTL of release 1.2). The release 2.0 ECO's layout scripts (`eco/eco2.tcl`,
 `eco/eco2_repair.tcl`, `eco/eco2_route.tcl`, `eco/eco2_netlist.py`) last
-ran at commit 8072334, on E5's database; they have not run on E6 or E7.
+ran at commit 8072334, on E5's database; they have not run on a layout of
+the mended RTL.
 
 ## Targets and results
 
-Each figure names its run: R11 is the base built from the mended RTL and E7
-the production ECO on its build (both at commit 97a72ef's flow inputs), and
-R8 and E5 are release 1.2's. Runs are described in [runs/](runs/runs.rst).
+Each figure names its run: R11 is the base built from the mended RTL (at
+commit 97a72ef's flow inputs) and E8 the production ECO on its build (at
+commit ae9d328), release 1.3's. Runs are described in [runs/](runs/runs.rst).
 Timing and power through the SRAMs rest on their typical-only Liberty, so
 those figures are estimates.
 
 | target | specification | base `shimoni` | run | production `shimoni_eco` | run |
 |---|---|---|---|---|---|
-| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.187 ns | R11 | +0.219 ns | E7 |
-| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.038 ns at ff, +0.126 ns at tt | R11 | +0.049 ns at ff, +0.136 ns at tt | E7 |
-| shift mode, 40 ns | setup and hold slack >= 0 | +9.371 ns setup at ss, hold as above | R11 | +9.376 ns | E7 |
-| max transition | 1.5 ns base, 1.0 ns ECO | 0 over | R11 | **5 pins over at ss, on one net (1.002 ns)** | E7 |
-| max load | the cells' limits | 0 over | R11 | 0 over | E7 |
-| ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.53% (605 added, 607 resized), largest move 5 sites and 1 row, no macro or clock-tree cell changed | E7, `scripts/check_eco_changes.py` |
-| clock insertion delay at ss | 3.5 ns | 2.960 - 3.377 ns over every register and SRAM clock pin | R11, `scripts/clock_report.py` | 2.961 - 3.369 ns | E7, `scripts/clock_report.py` |
-| clock skew | 0.6 ns | 0.417 ns at ss, 0.169 ns at ff | R11, `scripts/clock_report.py` | 0.409 ns at ss, 0.163 ns at ff | E7, `scripts/clock_report.py` |
-| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 78.2 ps | R11, sign-off clocks | 0 over, worst 78.7 ps | E7 |
+| core clock, func, ss_100C_1v60 | 12.207 ns, setup slack >= 0 | +0.187 ns | R11 | +0.244 ns | E8 |
+| hold, every corner and mode | slack >= 0 (40 ps uncertainty base, 60 ps ECO) | +0.038 ns at ff, +0.126 ns at tt | R11 | +0.049 ns at ff, +0.138 ns at tt | E8 |
+| shift mode, 40 ns | setup and hold slack >= 0 | +9.371 ns setup at ss, hold as above | R11 | +9.371 ns | E8 |
+| max transition | 1.5 ns base, 1.0 ns ECO | 0 over | R11 | 0 over | E8 |
+| max load | the cells' limits | 0 over | R11 | 0 over | E8 |
+| ECO changes | at most 3% of the instances, a few sites | -- | -- | 1.79% (710 added, 712 resized), largest move 5 sites and 1 row, no macro or clock-tree cell changed | E8, `scripts/check_eco_changes.py` |
+| clock insertion delay at ss | 3.5 ns | 2.960 - 3.377 ns over every register and SRAM clock pin | R11, `scripts/clock_report.py` | 2.966 - 3.373 ns | E8, `scripts/clock_report.py` |
+| clock skew | 0.6 ns | 0.417 ns at ss, 0.169 ns at ff | R11, `scripts/clock_report.py` | 0.407 ns at ss, 0.163 ns at ff | E8, `scripts/clock_report.py` |
+| clock-pin slew at tt | 150 ps (sign-off) | 0 over, worst 78.2 ps | R11, sign-off clocks | 0 over, worst 78.8 ps | E8 |
 | sustained rate | 1,024 cycles per 1,024-beat sweep | 1,024 | bench, workload | same logic | -- |
 | latency | at most 34 + W/2 = 38 cycles | 30 cycles (26 + W/2) | bench, every run | same logic | -- |
-| cells | about 37,000 (an estimate) | 75,240 synthesised, 79,270 placed | R11 | 79,875 placed | E7 |
+| cells | about 37,000 (an estimate) | 75,240 synthesised, 79,270 placed | R11 | 79,980 placed | E8 |
 | utilisation at the floorplan | 45% | 45.5% (48.3% as placed) | R2 | -- | -- |
 | outline | about 1.6:1 | 1.70:1 core (2,186.38 x 1,286.56 um), 1.68:1 die (2,212.14 x 1,316.48 um) | R2, R11 | same | -- |
 | flops behind clock gates | at least 90% | 92.3% (3,705 of 4,016) | R11, `scripts/clock_report.py` | same | -- |
-| idle power | at most 15% of full load | 7.1% for the standard cells (3.262 of 45.638 mW; 3.368 of 56.889 mW with the SRAMs' estimate) | R11, `scripts/idle_power.py` | not recorded (see status) | E7, `scripts/idle_power.py` |
-| hold buffers | under 8% of cell area | 0.04% | R11 | 0.07% | E7 |
-| static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R11 | 0.055% | E7 |
-| DRC, LVS, antenna | clean | clean | R11 | clean | E7 |
+| idle power | at most 15% of full load | 7.1% for the standard cells (3.262 of 45.638 mW; 3.368 of 56.889 mW with the SRAMs' estimate) | R11, `scripts/idle_power.py` | 7.1% (3.263 of 46.197 mW; 3.369 of 57.449 mW with the SRAMs' estimate) | E8, `scripts/idle_power.py` |
+| hold buffers | under 8% of cell area | 0.04% | R11 | 0.07% | E8 |
+| static IR drop | 2% per rail | 0.055% (every met5 strap fed, a lower bound) | R11 | 0.055% | E8 |
+| DRC, LVS, antenna | clean | clean | R11 | clean | E8 |
 | RTL coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off coverage, in CI, R10 and R11 | same RTL | -- |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off mutants, in CI, R10 and R11 | same RTL | -- |
 
@@ -217,7 +208,8 @@ stage (detailed routing 1 hour 46 minutes with its antenna rounds). In R11
 and E7, from the clock tree on, the tree took 6 minutes, global routing and
 repair 25, detailed routing 2 hours 8 minutes and the final stage's three
 tries 32; the base's sign-off took 38 minutes, the ECO 82 minutes beside it
-and the base's idle-power run 62 minutes.
+and the base's idle-power run 62 minutes. E8's ECO took 84 minutes and its
+sign-off 35.
 
 The project needs these tools on the machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys (with its
