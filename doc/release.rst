@@ -9,8 +9,8 @@ Release 1.3 of Shimoni-SE delivers both revisions of the block ``shimoni``
 from runs R11 and E8, both signed off, with every project check passing on
 both: the base revision ``shimoni`` (engineering samples) and the production
 revision ``shimoni_eco``, a hold-and-transition ECO on the base's routed
-layout. Its release commit is the one that adds this note. It supersedes release 1.2, whose RTL has the two
-status-crossing faults of design review F15 and F16: LENGTH_ERROR can stay
+layout. Its release commit is 669ca7b, which added this note. It
+supersedes release 1.2, whose RTL has the two status-crossing faults of design review F15 and F16: LENGTH_ERROR can stay
 clear after two length errors one ``clk`` cycle apart, and a read of
 SWEEP_COUNT at a core reset can return a count that never existed.
 

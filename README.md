@@ -17,7 +17,8 @@ build), without the power grid.
 
 ## Status
 
-Release 1.3 (runs R11 and E8, [release note](doc/release.rst)) is the last
+Release 1.3 (commit 669ca7b, runs R11 and E8, [release
+note](doc/release.rst)) is the last
 release: both revisions signed off, every project check passing on both,
 from the RTL with the two status crossings mended (design review F15 and
 F16, [RTL changes after the freeze](#rtl-changes-after-the-freeze)). It
