@@ -1150,10 +1150,48 @@ bits (bit 9 set, bit 8 cleared). Those cones lose cells, so the change check
 counts removed cells into this revision's change share instead of failing on
 them. New cells go into free sites next to the nets that they join, and no
 other cell moves more than a few sites (5 sites or one row, as in the
-production revision). Routing is incremental, and hold and transition are
-repaired at the production figures. Sign-off's equivalence check proves the
-netlist equal to the patched RTL, so the new registers keep the names that
-synthesis of the patched RTL gives them.
+production revision). Sign-off's equivalence check proves the netlist equal
+to the patched RTL, so the new registers keep the names that synthesis of
+the patched RTL gives them.
+
+``make eco2`` builds the revision in four stamped steps, each with its
+database:
+
+#. The netlist step (``eco/eco2_netlist.py``) copies the changed cones from
+   the revision's own synthesis onto the production layout, hangs the new
+   flops on the chains and on existing clock leaves, and writes the edits as
+   a script with the lists of new cells and changed nets.
+#. The route step applies the edits, places the new cells with every other
+   cell locked, and takes the wires off every changed net and every net whose
+   guides miss a pin. Global routing of a routed block routes only the nets
+   without wires, so it gives those nets guides of their own, with the
+   clocks named so that the changed clock leaves stay on the flow's clock
+   layers; detailed routing then routes them. The incremental global route
+   stops on these edits with a segmentation fault, and guides drawn as the
+   box of a net's pins stalled detailed routing at about 5,900 violations,
+   so neither is used. Detailed routing moves the access points of pins
+   beside the new cells, and the nets whose guides then miss a pin are
+   routed globally again without wires.
+#. The repair step estimates every net from the global routes, as the
+   production ECO does, and repairs transition and load with 20% margins,
+   setup with 0.1 ns and hold with 0.05 ns, with no flop, clock gate or
+   clock net changed. New cells and the netlist step's cells that the
+   repair sizes are placed with every other cell locked; a resized kept
+   cell takes the nearest free place within 5 sites or one row, or keeps its
+   own cell. The step writes its database with the wires of every net on a
+   changed cell taken off. The incremental global route that the repair
+   estimates from stopped on one of those nets with a heap underflow
+   (GRT-0183), so they are routed in a session of their own.
+#. The finish step routes the nets without wires globally, as the route
+   step does, and in detail, with at most two rounds of antenna diodes, and
+   fills the block.
+
+Global routing of these steps does not count the routed nets' wires, and a
+few gcells can come out one track over; they are left to detailed routing,
+and each step's congestion report lists them. A step whose detailed routing
+stops with DRT-1231 (a pin without access point) runs again in a new session
+with that pin's net routed again, at most five times, as the flow's final
+stage does.
 
 None of this has been built or signed off yet. The figures below are planned.
 

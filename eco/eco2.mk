@@ -37,9 +37,10 @@ ECO2_RTL = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_S
 eco2-synth: eco2-source
 	$(MAKE) --no-print-directory WORK=$(ECO2_SYNTH) NUM_CORES=$(ECO2_THREADS) VERILOG_FILES="$(ECO2_RTL)" synth
 
-# The ECO on the production revision's routed database, in three steps with a
+# The ECO on the production revision's routed database, in four steps with a
 # database after each: the netlist (new cones, scan chains), placement and
-# routing of the new cells, and repair on the extracted routing.
+# routing of the new cells, repair on global-route estimates of the routed
+# result, and routing of the nets that the repair changed.
 ECO2_RESULTS = $(ECO2_WORK)/results/sky130hd/shimoni/base
 ECO2_REPORTS = $(ECO2_WORK)/reports/sky130hd/shimoni/base
 ECO2_LOGS = $(ECO2_WORK)/logs/sky130hd/shimoni/base
@@ -52,6 +53,16 @@ ECO2_TCL = ECO2_START=$(ECO2_START) ECO2_STEPS=$(ECO2_STEPS) ECO2_RESULTS=$(ECO2
 
 .PHONY: eco2
 
+# A step that stops on DRT-1231 (ECO2-1231 in its log, eco/eco2.tcl) runs
+# again in a new session, with the named pin's net routed again; each try's
+# log is kept.
+eco2_tries = rm -f $(ECO2_STEPS)/$(1)_access_pins.txt; \
+  (for try in 1 2 3 4 5 6; do \
+    ECO2_STEP=$(1) ECO2_LOG=$(ECO2_LOGS)/eco2_$(1).log $(ECO2_TCL) > $(ECO2_LOGS)/eco2_$(1).log 2>&1 && exit 0; \
+    cp $(ECO2_LOGS)/eco2_$(1).log $(ECO2_LOGS)/eco2_$(1)_try$$try.log; \
+    grep -q ECO2-1231 $(ECO2_LOGS)/eco2_$(1).log || exit 1; \
+  done; exit 1)
+
 eco2: eco2-synth
 	$(STAMP) $(ECO2_STEPS)/netlist.stamp \
 	  --in $(ECO2_START) $(ECO2_SYNTH_RESULTS)/1_synth.odb eco/eco2_netlist.py \
@@ -63,18 +74,24 @@ eco2: eco2-synth
 	        --out 1_netlist.tcl --chains scan_chains.tsv --report netlist.log --nets nets.txt \
 	        --cells cells.txt > $(abspath $(ECO2_LOGS))/eco2_netlist.log 2>&1'
 	$(STAMP) $(ECO2_STEPS)/route.stamp \
-	  --in $(ECO2_STEPS)/netlist.stamp eco/eco2.tcl eco/eco2_route.tcl \
+	  --in $(ECO2_STEPS)/netlist.stamp eco/eco2.tcl eco/eco2_route.tcl eco/stale_nets.tcl \
+	    $(ECO2_SDC) constraints/eco2/shimoni_eco2_crossings.sdc $(ECO_SDC) $(SDC) \
 	  --out $(ECO2_STEPS)/2_route.odb \
-	  -- sh -c 'ECO2_STEP=route $(ECO2_TCL) > $(ECO2_LOGS)/eco2_route.log 2>&1'
+	  -- sh -c '$(call eco2_tries,route)'
 	$(STAMP) $(ECO2_STEPS)/repair.stamp \
-	  --in $(ECO2_STEPS)/route.stamp eco/eco2.tcl eco/eco2_repair.tcl flow/extract.tcl \
+	  --in $(ECO2_STEPS)/route.stamp eco/eco2.tcl eco/eco2_repair.tcl eco/stale_nets.tcl flow/extract.tcl \
 	    $(ECO2_SDC) constraints/eco2/shimoni_eco2_crossings.sdc $(ECO_SDC) $(SDC) \
 	    $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	  --out $(ECO2_STEPS)/3_repair.odb \
+	  -- sh -c 'ECO2_STEP=repair $(ECO2_TCL) > $(ECO2_LOGS)/eco2_repair.log 2>&1'
+	$(STAMP) $(ECO2_STEPS)/finish.stamp \
+	  --in $(ECO2_STEPS)/repair.stamp eco/eco2.tcl eco/eco2_finish.tcl eco/stale_nets.tcl \
+	    $(ECO2_SDC) constraints/eco2/shimoni_eco2_crossings.sdc $(ECO_SDC) $(SDC) \
 	  --out $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.v \
-	  -- sh -c 'ECO2_STEP=repair $(ECO2_TCL) > $(ECO2_LOGS)/eco2_repair.log 2>&1 \
+	  -- sh -c '$(call eco2_tries,finish) \
 	      && cp $(ECO2_STEPS)/scan_chains.tsv $(ECO2_RESULTS)/scan_chains.tsv'
 	$(STAMP) $(ECO2_WORK)/stamps/eco2_gds \
-	  --in $(ECO2_STEPS)/repair.stamp \
+	  --in $(ECO2_STEPS)/finish.stamp \
 	  --out $(ECO2_RESULTS)/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO2_WORK)) do-gds

@@ -1,6 +1,7 @@
 # Release 2.0 ECO on the production revision's routed database: placement and
-# routing of the netlist step's cells (ECO2_STEP route), then hold and
-# transition repair on the extracted result and routing again (ECO2_STEP repair)
+# routing of the netlist step's cells (ECO2_STEP route), hold and transition
+# repair on global-route estimates of the routed result (ECO2_STEP repair),
+# and routing of the nets that the repair changed (ECO2_STEP finish)
 
 set step $::env(ECO2_STEP)
 set steps $::env(ECO2_STEPS)
@@ -19,7 +20,7 @@ foreach corner $corners {
   read_liberty -corner $corner $kit/sky130_fd_sc_hd__$corner.lib
   read_liberty -corner $corner $sram_lib
 }
-read_db [expr {$step eq "route" ? $::env(ECO2_START) : "$steps/2_route.odb"}]
+read_db [dict get [list route $::env(ECO2_START) repair $steps/2_route.odb finish $steps/3_repair.odb] $step]
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
@@ -60,7 +61,7 @@ proc route_block {label {antenna_rounds 5}} {
   add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
   global_connect
   set route_args [list -output_drc $reports/eco2_${label}_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
+  route_detail $route_args
   if {$antenna_rounds} { write_db $::steps/${label}_routed.odb }
   # diodes are placed with every other cell locked, so that only they move
   for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
@@ -71,48 +72,97 @@ proc route_block {label {antenna_rounds 5}} {
     repair_antennas
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
-    detailed_route {*}$route_args
+    route_detail $route_args
   }
   if {$antenna_rounds} { check_antennas -report_file $reports/eco2_${label}_antennas.log }
 }
 
-# Guides of a changed net, drawn here because the incremental global route
-# stopped on the netlist edits (a segmentation fault in updateDirtyRoutes): the box of its
-# pins one gcell wider on every routing layer, and each pin's gcell on li1.
-proc guide_net {net} {
+# Detailed routing on the routed block can stop with DRT-1231 (a pin without
+# access point) on a net that was not routed again, and a second
+# detailed_route in the same session kept its shorts (the flow's final stage,
+# run R10). The pin, which the error names only in the log, goes into a list
+# beside the step's databases and the step stops; eco/eco2.mk then runs the
+# step again in a new session, which routes the listed pins' nets again with
+# the changed ones (five pins at most).
+set access_list $steps/${step}_access_pins.txt
+proc access_pins {} {
+  if {![file exists $::access_list]} { return {} }
+  set handle [open $::access_list]
+  set pins [split [string trim [read $handle]] \n]
+  close $handle
+  return $pins
+}
+proc access_nets {} {
+  set nets {}
+  foreach pin [access_pins] {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "listed pin $pin not found" }
+    lappend nets [$iterm getNet]
+  }
+  return $nets
+}
+proc route_detail {route_args} {
+  if {![catch {detailed_route {*}$route_args} message]} return
+  set pin ""
+  if {[llength [access_pins]] < 5 && [info exists ::env(ECO2_LOG)] && [file exists $::env(ECO2_LOG)]} {
+    set handle [open $::env(ECO2_LOG)]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set pin [lindex $found end]
+  }
+  if {$pin eq "" || [lsearch -exact [access_pins] $pin] >= 0} { error $message }
+  set handle [open $::access_list a]
+  puts $handle $pin
+  close $handle
+  error "ECO2-1231: DRT-1231 on $pin, whose net is routed again in a new session"
+}
+
+# Changed nets routed globally: their wires are removed, and global routing
+# of a routed block routes only the nets without wires and writes their
+# guides (as eco/eco_guides.tcl does for the production ECO). The
+# incremental global route stopped on the netlist edits (a segmentation fault
+# in updateDirtyRoutes), and guides drawn as the box of a net's pins stalled
+# detailed routing at 5,914 violations. The layer adjustments and layers are
+# the flow's (flow/pre_global_route.tcl). Every pin of these nets must then
+# be reached by its guides.
+source eco/stale_nets.tcl
+proc route_globally {nets label} {
   global block
-  set tech [[ord::get_db] getTech]
-  set step [lindex [[$block getGCellGrid] getGridX] 1]
-  set die [$block getDieArea]
-  set cells {}
-  foreach pin [$net getITerms] {
-    if {[$pin getSigType] in {POWER GROUND}} continue
-    lassign [$pin getAvgXY] found x y
-    lappend cells [list [expr {$x / $step}] [expr {$y / $step}] li1]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  foreach port [$net getBTerms] {
-    set box [$port getBBox]
-    set layer [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer]
-    lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2 / $step}] \
-      [expr {([$box yMin] + [$box yMax]) / 2 / $step}] [$layer getName]]
+  set unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
   }
-  if {[llength $cells] < 2} return
-  set xs [lsort -integer [lmap cell $cells {lindex $cell 0}]]
-  set ys [lsort -integer [lmap cell $cells {lindex $cell 1}]]
-  set limit_x [expr {[$die xMax] / $step - 1}]
-  set limit_y [expr {[$die yMax] / $step - 1}]
-  set area [odb::new_Rect [expr {max([lindex $xs 0] - 1, 0) * $step}] [expr {max([lindex $ys 0] - 1, 0) * $step}] \
-    [expr {(min([lindex $xs end] + 1, $limit_x) + 1) * $step}] [expr {(min([lindex $ys end] + 1, $limit_y) + 1) * $step}]]
-  foreach {layer via} {met1 met2 met2 met3 met3 met4 met4 met4} {
-    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $area 0
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  # Global routing here does not count the routed nets' wires, and a few
+  # gcells came out one track over on the pins of crowded cells (four in a
+  # trial on the base's layout); detailed routing resolves those, and the
+  # report lists them.
+  global_route -verbose -allow_congestion -congestion_report_file $::reports/eco2_${label}_congestion.rpt
+  # stale_nets passes over nets without guides and dont_touch ones (the
+  # clock leaves that take new flops), so those are looked at here
+  set left {}
+  set held {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} { lappend left [$net getName] }
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0; lappend held $net }
   }
-  foreach cell $cells {
-    lassign $cell x y layer
-    set box [odb::new_Rect [expr {$x * $step}] [expr {$y * $step}] [expr {($x + 1) * $step}] [expr {($y + 1) * $step}]]
-    set via [expr {$layer eq "li1" ? "met1" : $layer}]
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
-    $guide setIsConnectedToTerm 1
+  foreach net [stale_nets] {
+    if {$net in $nets} { lappend left [$net getName] }
   }
+  foreach net $held { $net setDoNotTouch 1 }
+  if {[llength $left]} { error "guides miss a pin after global routing: [join $left {, }]" }
+  return $unwired
 }
 
 # cells placed with every other cell locked

@@ -13,7 +13,7 @@ dict for {corner rule} $rules {
     $openroad -no_splash -exit -threads $::env(ECO2_THREADS) flow/extract.tcl >$steps/2_extract_$corner.log 2>@1
 }
 
-# Repair on the extracted routing
+# The extracted routing, for the summary's first figures
 read_constraints
 foreach corner $corners {
   read_spef -corner $corner $steps/2_route_$corner.spef
@@ -39,17 +39,19 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The repair reads the extracted parasitics. The nets that it makes get no
-# wire model (EST-0027), which the production ECO avoided with global-route
-# estimates. Here the incremental global route stops on the edited netlist,
-# and placement estimates would flag nets that the extraction clears, so the
-# few new nets go without and sign-off judges them routed.
+# The repair estimates every net from the global routes in the database, as
+# the production ECO does. With the extracted parasitics alone the nets that
+# it makes get no wire model (EST-0027), so new buffers and larger drivers
+# look free: a trial that way on the base's layout left 630 pins over the
+# limit and a setup miss of 9.8 ns on the new read-data cones, whose cells
+# lie up to 400 um from their loads. The incremental global route stopped
+# on the netlist step's edits (a segmentation fault in updateDirtyRoutes)
+# but serves here, where the repair only adds and sizes cells.
+global_route -start_incremental
+estimate_parasitics -global_routing
+puts $summary [timing_summary "functional change routed, global-route estimate"]
 repair_design -slew_margin 20 -cap_margin 20
-set setup_slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -group_path_count 1] {
-  get_property $path slack }]]
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal
-}
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # Hold endpoints that the repair leaves (RSZ-0064) get a delay cell at the
@@ -73,14 +75,19 @@ set removed [llength [lmap name [array names before] {
   set name
 }]]
 if {$removed} { error "the repair removed $removed cells, whose nets would keep their old wires" }
+# The netlist step's own cells that the repair sizes are placed again with
+# the new ones, since they have no place in the production revision to keep.
+set netlist_cells {}
+foreach name [split [string trim [read [open $steps/cells.txt]]] \n] { dict set netlist_cells $name 1 }
 set added {}
 set resized {}
+set resized_new {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)]} {
     lappend added $inst
   } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+    if {[dict exists $netlist_cells $name]} { lappend resized_new $inst } else { lappend resized $inst }
   }
 }
 
@@ -176,14 +183,14 @@ foreach inst $resized {
 }
 puts $summary "resized cells without room, kept at their own cells: [llength $own] $own"
 
-place_only $added
+place_only [concat $added $resized_new]
 
 # moved cells, and the largest move in sites and rows
 set moved {}
 set worst_move {0 0 ""}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)]} continue
+  if {![info exists before($name)] || [dict exists $netlist_cells $name]} continue
   lassign $before($name) master status x y
   lassign [$inst getLocation] new_x new_y
   if {$new_x == $x && $new_y == $y} continue
@@ -191,34 +198,28 @@ foreach inst [$block getInsts] {
   set move [list [expr {abs($new_x - $x) / $site_width}] [expr {abs($new_y - $y) / $row_height}] $name]
   if {[lindex $move 0] + 10 * [lindex $move 1] > [lindex $worst_move 0] + 10 * [lindex $worst_move 1]} { set worst_move $move }
 }
-puts $summary "repair: cells added [llength $added], resized [expr {[llength $resized] - [llength $own]}], moved [llength $moved];\
+puts $summary "repair: cells added [llength $added], resized [expr {[llength $resized] - [llength $own]}]\
+  and [llength $resized_new] of the netlist step's cells (placed again), moved [llength $moved];\
   largest move [lindex $worst_move 0] sites and [lindex $worst_move 1] rows ([lindex $worst_move 2]);\
   hold endpoints mended by hand: $leftover"
 
 set nets {}
-foreach inst [concat $added $resized $moved] {
+foreach inst [concat $added $resized $resized_new $moved] {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
 }
+estimate_parasitics -global_routing
+puts $summary [timing_summary "after repair, global-route estimate"]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  guide_net $net
 }
-puts $summary "nets routed again: [dict size $nets]"
-puts $summary [timing_summary "after repair, extracted, new nets without wires"]
+puts $summary "nets to route again: [dict size $nets]"
 close $summary
 
-# Two rounds of diodes at most, to keep the stage inside a working session;
-# sign-off judges what is left.
-route_block repair 2
-
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
+# The changed nets are routed in the finish step (eco/eco2_finish.tcl), in a
+# session of its own: the incremental global route stopped here on one of
+# them with a heap underflow in its maze routing (GRT-0183).
+write_db $steps/3_repair.odb

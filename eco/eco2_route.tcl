@@ -45,19 +45,40 @@ puts $summary "cells placed: [llength $added]"
 write_db $steps/1_netlist.odb
 if {[info exists ::env(ECO2_PLACE_ONLY)]} { exit }
 
-# changed nets, wired anew
-set nets 0
+# changed nets, routed anew: globally, then in detail
+set nets {}
 foreach name [split [string trim [read [open $steps/nets.txt]]] \n] {
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  guide_net $net
-  incr nets
+  if {$net ne "NULL"} { lappend nets $net }
 }
-puts $summary "nets routed again: $nets"
+foreach net [access_nets] {
+  if {$net ni $nets} { lappend nets $net }
+  puts $summary "DRT-1231 before on a pin of [$net getName]: routed again"
+}
+# nets whose guides miss a pin, as the repair step's estimates need them
+foreach net [stale_nets] {
+  if {$net ni $nets} { lappend nets $net }
+  puts $summary "guides miss a pin of [$net getName]: routed again"
+}
+# The constraints name the clocks, so that global routing keeps the clock
+# leaves that take new flops on the flow's clock layers.
+read_constraints
+set unwired [route_globally $nets route]
+puts $summary "nets routed again: [llength $nets] ($unwired without wires in all)"
+write_db $steps/1_guides.odb
 close $summary
 
 # Antennas are left to the repair step's routing.
 route_block route 0
+
+# Detailed routing moves the access points of pins beside the new cells, so
+# some routed nets' guides miss a pin (156 in a trial on the base's layout),
+# and the repair step's estimates would stop on them (RSZ-0074). They are
+# routed globally again without wires, as eco/eco_guides.tcl does for the
+# production ECO, and the repair step routes them in detail.
+set summary [open $reports/eco2_route.log a]
+set stale [stale_nets]
+if {[llength $stale]} { route_globally $stale route_stale }
+puts $summary "nets whose guides miss a pin after detailed routing, routed globally again: [llength $stale]"
+close $summary
 write_db $steps/2_route.odb
