@@ -1154,7 +1154,7 @@ production revision). Sign-off's equivalence check proves the netlist equal
 to the patched RTL, so the new registers keep the names that synthesis of
 the patched RTL gives them.
 
-``make eco2`` builds the revision in four stamped steps, each with its
+``make eco2`` builds the revision in five stamped steps, each with its
 database:
 
 #. The netlist step (``eco/eco2_netlist.py``) copies the changed cones from
@@ -1182,9 +1182,12 @@ database:
    changed cell taken off. The incremental global route that the repair
    estimates from stopped on one of those nets with a heap underflow
    (GRT-0183), so they are routed in a session of their own.
-#. The finish step routes the nets without wires globally, as the route
-   step does, and in detail, with at most two rounds of antenna diodes, and
-   fills the block.
+#. The guides step routes the nets without wires globally, as the route
+   step does.
+#. The finish step routes them in detail, with at most two rounds of
+   antenna diodes, and fills the block. It runs in a session of its own,
+   since ``repair_antennas`` crashed (a segmentation fault) in the session
+   that had routed those nets globally.
 
 Global routing of these steps does not count the routed nets' wires, and a
 few gcells can come out one track over; they are left to detailed routing,
@@ -1193,7 +1196,9 @@ stops with DRT-1231 (a pin without access point) runs again in a new session
 with that pin's net routed again, at most five times, as the flow's final
 stage does.
 
-None of this has been built or signed off yet. The figures below are planned.
+In run F2 these steps routed the revision to 0 detailed-routing violations,
+and the finish step's antenna repair then crashed, so the revision has no
+final database and is not signed off. The figures below are planned.
 
 ===================================  ===========================================  ==================
 figure                               plan                                         limit

@@ -37,10 +37,11 @@ ECO2_RTL = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_S
 eco2-synth: eco2-source
 	$(MAKE) --no-print-directory WORK=$(ECO2_SYNTH) NUM_CORES=$(ECO2_THREADS) VERILOG_FILES="$(ECO2_RTL)" synth
 
-# The ECO on the production revision's routed database, in four steps with a
+# The ECO on the production revision's routed database, in five steps with a
 # database after each: the netlist (new cones, scan chains), placement and
 # routing of the new cells, repair on global-route estimates of the routed
-# result, and routing of the nets that the repair changed.
+# result, and global and detailed routing of the nets that the repair
+# changed.
 ECO2_RESULTS = $(ECO2_WORK)/results/sky130hd/shimoni/base
 ECO2_REPORTS = $(ECO2_WORK)/reports/sky130hd/shimoni/base
 ECO2_LOGS = $(ECO2_WORK)/logs/sky130hd/shimoni/base
@@ -84,9 +85,13 @@ eco2: eco2-synth
 	    $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
 	  --out $(ECO2_STEPS)/3_repair.odb \
 	  -- sh -c 'ECO2_STEP=repair $(ECO2_TCL) > $(ECO2_LOGS)/eco2_repair.log 2>&1'
-	$(STAMP) $(ECO2_STEPS)/finish.stamp \
-	  --in $(ECO2_STEPS)/repair.stamp eco/eco2.tcl eco/eco2_finish.tcl eco/stale_nets.tcl \
+	$(STAMP) $(ECO2_STEPS)/guides.stamp \
+	  --in $(ECO2_STEPS)/repair.stamp eco/eco2.tcl eco/eco2_guides.tcl eco/stale_nets.tcl \
 	    $(ECO2_SDC) constraints/eco2/shimoni_eco2_crossings.sdc $(ECO_SDC) $(SDC) \
+	  --out $(ECO2_STEPS)/4_guides.odb \
+	  -- sh -c 'ECO2_STEP=guides $(ECO2_TCL) > $(ECO2_LOGS)/eco2_guides.log 2>&1'
+	$(STAMP) $(ECO2_STEPS)/finish.stamp \
+	  --in $(ECO2_STEPS)/guides.stamp eco/eco2.tcl eco/eco2_finish.tcl \
 	  --out $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.v \
 	  -- sh -c '$(call eco2_tries,finish) \
 	      && cp $(ECO2_STEPS)/scan_chains.tsv $(ECO2_RESULTS)/scan_chains.tsv'

@@ -1,7 +1,8 @@
 # Release 2.0 ECO on the production revision's routed database: placement and
 # routing of the netlist step's cells (ECO2_STEP route), hold and transition
 # repair on global-route estimates of the routed result (ECO2_STEP repair),
-# and routing of the nets that the repair changed (ECO2_STEP finish)
+# and routing of the nets that the repair changed, globally (ECO2_STEP
+# guides) and in detail (ECO2_STEP finish)
 
 set step $::env(ECO2_STEP)
 set steps $::env(ECO2_STEPS)
@@ -20,7 +21,8 @@ foreach corner $corners {
   read_liberty -corner $corner $kit/sky130_fd_sc_hd__$corner.lib
   read_liberty -corner $corner $sram_lib
 }
-read_db [dict get [list route $::env(ECO2_START) repair $steps/2_route.odb finish $steps/3_repair.odb] $step]
+read_db [dict get [list route $::env(ECO2_START) repair $steps/2_route.odb guides $steps/3_repair.odb \
+  finish $steps/4_guides.odb] $step]
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}

@@ -1,22 +1,14 @@
-# Finish step of the release 2.0 ECO, sourced by eco/eco2.tcl: the nets that
-# the repair step left without wires are routed globally and in detail, with
-# at most two rounds of antenna diodes, and the block is filled.
+# Finish step of the release 2.0 ECO, sourced by eco/eco2.tcl: detailed
+# routing of the nets that the guides step routed globally, with at most two
+# rounds of antenna diodes, and fill.
 
 set summary [open $reports/eco2_finish.log w]
 fconfigure $summary -buffering line
-read_constraints
-set nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend nets $net
-  }
-}
 foreach net [access_nets] {
-  if {$net ni $nets} { lappend nets $net }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   puts $summary "DRT-1231 before on a pin of [$net getName]: routed again"
 }
-set unwired [route_globally $nets finish]
-puts $summary "nets routed again: [llength $nets] ($unwired without wires in all)"
 close $summary
 
 # Two rounds of diodes at most, to keep the stage inside a working session;

@@ -62,23 +62,26 @@ testbench are a patch (`eco/fade_count.patch`) that `make eco2-source`
 applies to a copy, so the frozen design is unchanged. On that copy,
 rebased onto the mended status crossings, sign-off's design, bench,
 coverage and mutant checks pass (mutants 26 of 30 and 17 of 20; the
-function checks of [R10](runs/r10.rst)). The ECO script
-(`make eco2`) is not finished, and no layout of the revision is signed off.
+function checks of [R10](runs/r10.rst)). `make eco2` builds the
+revision's layout on the production layout in five steps. In run F2
+([runs/f2.rst](runs/f2.rst)) they routed the revision to 0 detailed-routing
+violations, but the antenna repair of the last step crashes, so the revision
+has no final database and nothing of it is signed off.
 
 The clock insertion delay, open in release 1.1 at 3.515 and 3.527 ns, is
 met since the clock tree was rebuilt ([C8](runs/c8.rst), design review F12
 to F14): 3.420 ns in R8 and 3.377 ns in R11, at ss.
 
 `make signoff` runs the base, the production ECO and the release 2.0 ECO
-with their sign-offs, checks and views. It does not complete at present: its
-release 2.0 steps are not finished ([F1](runs/f1.rst)). R11 and E8 ran its
-base and production steps by their own targets (`final`, `signoff-spef`,
-`signoff-base`, `signoff-checks`, `views`, `eco`, `signoff-eco`) in one build
-folder. The last exit 0 of the whole target was run R9 (commit 4f2d728, the
-RTL of release 1.2). The release 2.0 ECO's layout scripts (`eco/eco2.tcl`,
-`eco/eco2_repair.tcl`, `eco/eco2_route.tcl`, `eco/eco2_netlist.py`) last
-ran at commit 8072334, on E5's database; they have not run on a layout of
-the mended RTL.
+with their sign-offs, checks and views. No invocation of the whole target
+has exited 0 since run R9 (commit 4f2d728, the RTL of release 1.2). Run F2
+([runs/f2.rst](runs/f2.rst)) ran it in an empty build folder on a new
+machine: the base and production steps passed with the same sign-off
+figures as R11 and E8, and the release 2.0 step stopped. The release 2.0
+steps were then brought up by `make eco2` on that folder; how far they got
+is in F2. R11 and E8 ran the base and production steps by their own targets
+(`final`, `signoff-spef`, `signoff-base`, `signoff-checks`, `views`, `eco`,
+`signoff-eco`) in one build folder.
 
 ## Targets and results
 
