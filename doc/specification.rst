@@ -1184,10 +1184,20 @@ database:
    (GRT-0183), so they are routed in a session of their own.
 #. The guides step routes the nets without wires globally, as the route
    step does.
-#. The finish step routes them in detail, with at most two rounds of
-   antenna diodes, and fills the block. It runs in a session of its own,
-   since ``repair_antennas`` crashed (a segmentation fault) in the session
-   that had routed those nets globally.
+#. The finish step routes them in detail, with at most five rounds of
+   antenna diodes. ``repair_antennas`` names its diodes ``ANTENNA_<n>``
+   from the first free number upward without looking again, and the
+   netlist step leaves gaps in those names when it removes the diodes of
+   the nets that it removes; the tool then reaches a name in use and stops
+   with a segmentation fault. So, for each round, every free name below the
+   highest one is held by an unplaced diode instance, which is removed
+   after the repair. The step then extracts the routed block and repairs
+   each net that the extraction puts over the transition or load limit
+   from its driver, with the production ECO's target (80% of the limit,
+   scaled by estimate over extraction for each net); a driver of the
+   production revision keeps its cell, so that its net is buffered. The
+   nets of the changed cells are routed globally and in detail, with the
+   same antenna rounds, and the block is filled.
 
 Global routing of these steps does not count the routed nets' wires, and a
 few gcells can come out one track over; they are left to detailed routing,

@@ -41,7 +41,8 @@ eco2-synth: eco2-source
 # database after each: the netlist (new cones, scan chains), placement and
 # routing of the new cells, repair on global-route estimates of the routed
 # result, and global and detailed routing of the nets that the repair
-# changed.
+# changed, with a repair of the nets that extraction of that routing puts
+# over a limit.
 ECO2_RESULTS = $(ECO2_WORK)/results/sky130hd/shimoni/base
 ECO2_REPORTS = $(ECO2_WORK)/reports/sky130hd/shimoni/base
 ECO2_LOGS = $(ECO2_WORK)/logs/sky130hd/shimoni/base
@@ -91,7 +92,9 @@ eco2: eco2-synth
 	  --out $(ECO2_STEPS)/4_guides.odb \
 	  -- sh -c 'ECO2_STEP=guides $(ECO2_TCL) > $(ECO2_LOGS)/eco2_guides.log 2>&1'
 	$(STAMP) $(ECO2_STEPS)/finish.stamp \
-	  --in $(ECO2_STEPS)/guides.stamp eco/eco2.tcl eco/eco2_finish.tcl \
+	  --in $(ECO2_STEPS)/guides.stamp eco/eco2.tcl eco/eco2_finish.tcl eco/spef_nets.tcl eco/stale_nets.tcl \
+	    flow/extract.tcl $(ECO2_SDC) constraints/eco2/shimoni_eco2_crossings.sdc $(ECO_SDC) $(SDC) \
+	    $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
 	  --out $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.v \
 	  -- sh -c '$(call eco2_tries,finish) \
 	      && cp $(ECO2_STEPS)/scan_chains.tsv $(ECO2_RESULTS)/scan_chains.tsv'

@@ -55,6 +55,29 @@ proc timing_summary {label} {
   return [join $lines \n]
 }
 
+# repair_antennas names its diodes ANTENNA_<n> from the first n whose name is
+# free and counts up without looking again, so a gap in the names (the
+# netlist step removes the diodes of the nets it removes: 84 names between
+# ANTENNA_93 and ANTENNA_2944 on the production layout) leads it to a name in
+# use, where dbInst::create returns no instance and the tool stops with a
+# segmentation fault in setDiodeLoc. Each free name below the highest one is
+# held by an unplaced diode instance for the repair, which is then removed.
+proc hold_diode_names {} {
+  global block
+  set top 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index] && $index > $top} { set top $index }
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set holders {}
+  for {set index 1} {$index < $top} {incr index} {
+    if {[$block findInst ANTENNA_$index] eq "NULL"} {
+      lappend holders [odb::dbInst_create $block $master ANTENNA_$index]
+    }
+  }
+  return $holders
+}
+
 proc route_block {label {antenna_rounds 5}} {
   global block reports
   add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
@@ -71,7 +94,9 @@ proc route_block {label {antenna_rounds 5}} {
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
     }
+    set holders [hold_diode_names]
     repair_antennas
+    foreach inst $holders { odb::dbInst_destroy $inst }
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
     route_detail $route_args

@@ -1,9 +1,7 @@
 # Guides step of the release 2.0 ECO, sourced by eco/eco2.tcl: the nets that
 # the repair step left without wires are routed globally. Detailed routing
-# and its antenna repair run in the finish step, in a session of their own:
-# repair_antennas crashed (a segmentation fault in setDiodeLoc) in the
-# session that had routed these nets globally, whose global router then
-# held only them.
+# and its antenna repair run in the finish step, which starts again from this
+# step's database.
 
 set summary [open $reports/eco2_guides.log w]
 fconfigure $summary -buffering line

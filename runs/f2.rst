@@ -188,8 +188,9 @@ What stays open
 
 * The antenna repair's crash on the routed revision (72 nets over the ratio
   after detailed routing). The production ECO's antenna repair does not
-  crash on its own layout; what differs here was not traced. Sign-off
-  judges antennas, so the finish step cannot simply leave them out.
+  crash on its own layout; what differs here was not traced in this run
+  (run F3 found it: gaps in the diodes' names). Sign-off judges antennas,
+  so the finish step cannot simply leave them out.
 * Once the layout completes: sign-off of the revision with its own
   ``[frozen]`` table, the project's checks on it, and one ``make signoff``
   of all three revisions that exits 0.
