@@ -32,7 +32,7 @@ TOOLS = $(shell yosys -V; $(OPENROAD) -version)
 SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|ADDER|ADDITIONAL_LIBS)
 SETTINGS = ^[^\#]
 
-.PHONY: all sram-views synth floorplan place place-gp cts grt route final timing ci ci-function ci-eco2 ci-flow ci-checks \
+.PHONY: all sram-views synth floorplan place place-gp cts grt route final timing layout-picture-eco2 ci ci-function ci-eco2 ci-flow ci-checks \
   triage picture layout-picture signoff signoff-scripts signoff-checks signoff-clock-report clean
 
 all: place
@@ -186,6 +186,12 @@ layout-picture: final
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=build/shimoni_layout.png \
 	IMAGE_WIDTH=1200 $(OPENROAD) -no_splash -exit flow/save_image.tcl
 	convert build/shimoni_layout.png -resize 800x -colors 32 doc/images/layout.png
+
+# doc/images/layout_eco2.png is the release 2.0 revision's, made the same way
+layout-picture-eco2: eco2
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(ECO2_ODB) IMAGE_PNG=build/shimoni_eco2_layout.png \
+	IMAGE_WIDTH=1200 $(OPENROAD) -no_splash -exit flow/save_image.tcl
+	convert build/shimoni_eco2_layout.png -resize 800x -colors 32 doc/images/layout_eco2.png
 
 # Sign-off of the three revisions from a clean checkout: the base that
 # signoff/shimoni.toml names under [files], built to GDS, the production ECO

@@ -1206,9 +1206,12 @@ stops with DRT-1231 (a pin without access point) runs again in a new session
 with that pin's net routed again, at most five times, as the flow's final
 stage does.
 
-In run F2 these steps routed the revision to 0 detailed-routing violations,
-and the finish step's antenna repair then crashed, so the revision has no
-final database and is not signed off. The figures below are planned.
+In run F3 these steps built the revision's GDS, and its sign-off passed
+every check but one: mutants, 25 of 30 against 85% (see Release 2.0 in the
+verification plan), so the revision is not signed off. The figures below
+are the plan; F3 measured 3,935 ``clk`` sinks with an insertion of 3.379 ns
+and a skew of 0.412 ns at ss, and a changed share of 2.03% by the project's
+count (1.757% by sign-off's).
 
 ===================================  ===========================================  ==================
 figure                               plan                                         limit

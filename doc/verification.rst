@@ -661,7 +661,11 @@ proved to change no output in this run. An earlier run, on the revision
 before the status crossings were mended and on a loaded machine, left it
 undecided within the proof's time limit and counted it as a survivor, which
 put the draw one mutant under its bar. The verdict of a mutant near that
-limit can depend on the load. Mutant 93 (``number_load`` stuck at 1)
+limit can depend on the load. In run F3, the sign-off of the revision's
+layout and a run of the mutants check alone, each beside the revision's
+idle-power and view runs, counted mutant 19 as a survivor again: 25 of 30,
+one under the bar, and the check fails. Whether it is proved on an idle
+machine was not tried in that run. Mutant 93 (``number_load`` stuck at 1)
 survived the first version of the cases, and the one-beat sweeps of the
 precision run were added to catch it.
 

@@ -49,6 +49,7 @@ E7     ECO on R11, GDS, sign-off     +0.219     --         +0.049   0         0 
 E8     ECO on R11, GDS, sign-off     +0.244     --         +0.049   0         0      79,980   0.520        `R11 <r11.rst>`_
 F2     R11 and E8 again, sign-off    +0.187     --         +0.038   0         0      --       --           `F2 <f2.rst>`_
 F2     release 2.0, routed           --         --         --       0         --     --       --           `F2 <f2.rst>`_
+F3     release 2.0, GDS, sign-off    +0.289     --         +0.048   4         0      80,650   0.528        `F3 <f3.rst>`_
 =====  ============================  =========  =========  =======  ========  =====  =======  ===========  ==================
 
 Cells are Yosys's count for S1, S2, C2, C3 and C4, and the placed instances
@@ -63,7 +64,7 @@ global-route parasitics. E1 is the production ECO tried on R2's routed
 layout, judged by sign-off with the ECO's own constraints (its shift-mode
 miss is R2's ``rst_n`` path). R3 gives sign-off's figures of its fourth build, and R4 those of its second;
 R4's first build gives the global-route estimate where it stopped. E2 is
-the production ECO on R4's second build, judged with the ECO's constraints. R5 and E3 are one clean ``make signoff`` (commit 8442e0d), and release 1.0 is built from them; R6 is a trial on R5's floorplan (commit d12bdf3, reverted), whose ECO stopped. T1 is the routed touch-up tried on a copy of R5's build (commit f142a11, final stage and sign-off only). R7 and E4 are one clean ``make signoff`` (commit 993cd9f), and release 1.1 is built from them. C8 rebuilt the clock tree and global route on a second build of R7's placement (commit 1dd75e8's flow), before the setup sizing after antennas was added; that sizing, run on C8's database in a session of its own, gave +0.151 ns. R8 is ``make signoff`` in a clean clone of commit e1594ce; its base sign-off passed, and the end of a working session stopped it in the production ECO. E5 is that ECO, built with its sign-off and checks on R8's build folder at commit 523c060 (the same flow inputs), and release 1.2 is built from R8 and E5. R9 is ``make signoff`` in a clean clone of 523c060: the end of a working session stopped its first invocation in the ECO, and a second in the same folder at commit 4f2d728 rebuilt no base stage and exited 0. Its base and ECO layouts (routed DEF and netlist) are identical to R8's and E5's, and its row gives its base sign-off's figures, the same as R8's. F1 is sign-off's function checks and the mutant comparison on the release 2.0 copy (commit 02585c4's patch), with the ECO of that revision still being brought up. R10 is the base built from the RTL with the mended status crossings; its first build failed sign-off's crossings check on two items, and its cells and area were not recorded. Its third build (commit 3d52f3c's flow inputs, from an empty build folder) passed sign-off, and the project's clock report failed it on skew at ss (0.601 ns against 0.6 ns). E6 is the production ECO on that build; its sign-off failed the electrical check (34 pins over 1.0 ns on one net that the ECO leaves out of its repair). R11 is the base built again from R10's placement with the clock sections balanced to within 0.06 ns of the latest sink (commit 97a72ef), and E7 the production ECO on it, which routes nets whose guides miss a pin globally again and repairs them. R11 passed sign-off and the clock report (skew 0.417 ns at ss); E7's sign-off failed the electrical check (5 pins over 1.0 ns on one net that the ECO did not change, 1.002 ns). E8 is the production ECO on R11's build again (commit ae9d328), which also repairs the nets that sign-off's SPEF puts over the repair's target; it passed sign-off, and release 1.3 is built from R11 and E8. F2 is ``make signoff`` of the same base and production inputs in an empty build folder on a new machine, whose base and production sign-offs passed with R11's and E8's figures (the first row, the base's), and the release 2.0 ECO brought up on its build with ``make eco2`` (the second row: global routing's overflow in its steps' last global route; its layout is not signed off). Cells for R10, E6, R11, E7 and E8 are the placed instances counted by ``scripts/check_eco_changes.py``. Cells for R5, E3, T1, R7, E4, R8 and E5 are the placed instances counted by ``scripts/check_eco_changes.py``. Overflow is global routing's, DRC sign-off's.
+the production ECO on R4's second build, judged with the ECO's constraints. R5 and E3 are one clean ``make signoff`` (commit 8442e0d), and release 1.0 is built from them; R6 is a trial on R5's floorplan (commit d12bdf3, reverted), whose ECO stopped. T1 is the routed touch-up tried on a copy of R5's build (commit f142a11, final stage and sign-off only). R7 and E4 are one clean ``make signoff`` (commit 993cd9f), and release 1.1 is built from them. C8 rebuilt the clock tree and global route on a second build of R7's placement (commit 1dd75e8's flow), before the setup sizing after antennas was added; that sizing, run on C8's database in a session of its own, gave +0.151 ns. R8 is ``make signoff`` in a clean clone of commit e1594ce; its base sign-off passed, and the end of a working session stopped it in the production ECO. E5 is that ECO, built with its sign-off and checks on R8's build folder at commit 523c060 (the same flow inputs), and release 1.2 is built from R8 and E5. R9 is ``make signoff`` in a clean clone of 523c060: the end of a working session stopped its first invocation in the ECO, and a second in the same folder at commit 4f2d728 rebuilt no base stage and exited 0. Its base and ECO layouts (routed DEF and netlist) are identical to R8's and E5's, and its row gives its base sign-off's figures, the same as R8's. F1 is sign-off's function checks and the mutant comparison on the release 2.0 copy (commit 02585c4's patch), with the ECO of that revision still being brought up. R10 is the base built from the RTL with the mended status crossings; its first build failed sign-off's crossings check on two items, and its cells and area were not recorded. Its third build (commit 3d52f3c's flow inputs, from an empty build folder) passed sign-off, and the project's clock report failed it on skew at ss (0.601 ns against 0.6 ns). E6 is the production ECO on that build; its sign-off failed the electrical check (34 pins over 1.0 ns on one net that the ECO leaves out of its repair). R11 is the base built again from R10's placement with the clock sections balanced to within 0.06 ns of the latest sink (commit 97a72ef), and E7 the production ECO on it, which routes nets whose guides miss a pin globally again and repairs them. R11 passed sign-off and the clock report (skew 0.417 ns at ss); E7's sign-off failed the electrical check (5 pins over 1.0 ns on one net that the ECO did not change, 1.002 ns). E8 is the production ECO on R11's build again (commit ae9d328), which also repairs the nets that sign-off's SPEF puts over the repair's target; it passed sign-off, and release 1.3 is built from R11 and E8. F2 is ``make signoff`` of the same base and production inputs in an empty build folder on a new machine, whose base and production sign-offs passed with R11's and E8's figures (the first row, the base's), and the release 2.0 ECO brought up on its build with ``make eco2`` (the second row: global routing's overflow in its steps' last global route; its layout is not signed off). F3 is ``make eco2`` and ``make signoff-eco2`` on F2's build folder with the antenna repair mended and the finish step's repair of the nets that extraction puts over a limit; its sign-off failed on mutants alone (25 of 30), so the revision is not signed off. Its overflow is the 4 gcells one track over in the finish step's last global route, which detailed routing resolved, and its cells are the production revision's 79,980 with 1,141 added and 471 removed, as ``scripts/check_eco_changes.py`` counts them. Cells for R10, E6, R11, E7 and E8 are the placed instances counted by ``scripts/check_eco_changes.py``. Cells for R5, E3, T1, R7, E4, R8 and E5 are the placed instances counted by ``scripts/check_eco_changes.py``. Overflow is global routing's, DRC sign-off's.
 
 Cells by unit
 =============

@@ -42,3 +42,25 @@ shimoni_eco,setup_slack_ns,0.244495
 shimoni_eco,synth_cells,75240
 shimoni_eco,timed_endpoints,23900
 shimoni_eco,wire_length_um,2.19678e+06
+shimoni_eco2,bench_busy_end_ns,173712
+shimoni_eco2,bench_busy_start_ns,20233.1
+shimoni_eco2,bench_idle_end_ns,246600
+shimoni_eco2,bench_idle_start_ns,174932
+shimoni_eco2,bench_latency_cycles,30
+shimoni_eco2,bench_sweep_cycles,1024
+shimoni_eco2,bench_window_bins,8
+shimoni_eco2,cell_area_um2,527684
+shimoni_eco2,core_area_um2,2.81291e+06
+shimoni_eco2,die_area_um2,2.91224e+06
+shimoni_eco2,eco2_change_pct,1.75691
+shimoni_eco2,excepted_endpoints,308
+shimoni_eco2,exceptions,23
+shimoni_eco2,hold_slack_ns,0.048005
+shimoni_eco2,latency_beyond_half_window,26
+shimoni_eco2,max_delays_ns,12.2
+shimoni_eco2,period_ns,12.207
+shimoni_eco2,power_mw,103.646
+shimoni_eco2,setup_slack_ns,0.289193
+shimoni_eco2,synth_cells,75618
+shimoni_eco2,timed_endpoints,24532
+shimoni_eco2,wire_length_um,2.32921e+06

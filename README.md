@@ -61,12 +61,19 @@ functional ECO on its routed layout, the revision `shimoni_eco2` (ID
 testbench are a patch (`eco/fade_count.patch`) that `make eco2-source`
 applies to a copy, so the frozen design is unchanged. On that copy,
 rebased onto the mended status crossings, sign-off's design, bench,
-coverage and mutant checks pass (mutants 26 of 30 and 17 of 20; the
-function checks of [R10](runs/r10.rst)). `make eco2` builds the
-revision's layout on the production layout in five steps. In run F2
-([runs/f2.rst](runs/f2.rst)) they routed the revision to 0 detailed-routing
-violations, but the antenna repair of the last step crashes, so the revision
-has no final database and nothing of it is signed off.
+coverage and mutant checks passed in [R10](runs/r10.rst) (mutants 26 of 30
+and 17 of 20). `make eco2` builds the
+revision's layout on the production layout in five steps. In run F3
+([runs/f3.rst](runs/f3.rst)) they built the revision's GDS: the finish
+step's antenna repair, which crashed in F2 on gaps in the diodes' names,
+left no antenna violation, and its repair of the nets that extraction of
+the routing put over a limit (three nets, 4 cells added) ran before the
+fill. Its sign-off (`make signoff-eco2`) passed 29 checks, among them
+antenna, electrical, slack (setup +0.289 ns, hold +0.048 ns), DRC, LVS,
+equivalence and frozen, and failed one: mutants, 25 of 30 (83.3% against
+the specification's 85%), where mutant 19, which R10's run proved to change
+no output, survived twice. So the revision is still not signed off, and that
+miss is open.
 
 The clock insertion delay, open in release 1.1 at 3.515 and 3.527 ns, is
 met since the clock tree was rebuilt ([C8](runs/c8.rst), design review F12
@@ -77,9 +84,11 @@ with their sign-offs, checks and views. No invocation of the whole target
 has exited 0 since run R9 (commit 4f2d728, the RTL of release 1.2). Run F2
 ([runs/f2.rst](runs/f2.rst)) ran it in an empty build folder on a new
 machine: the base and production steps passed with the same sign-off
-figures as R11 and E8, and the release 2.0 step stopped. The release 2.0
-steps were then brought up by `make eco2` on that folder; how far they got
-is in F2. R11 and E8 ran the base and production steps by their own targets
+figures as R11 and E8, and the release 2.0 step stopped. Run F3
+([runs/f3.rst](runs/f3.rst)) then built the release 2.0 revision on that
+folder with `make eco2` and ran `make signoff-eco2`, which exits 1 on the
+mutants miss above; the whole target was not run again after those changes.
+R11 and E8 ran the base and production steps by their own targets
 (`final`, `signoff-spef`, `signoff-base`, `signoff-checks`, `views`, `eco`,
 `signoff-eco`) in one build folder.
 
