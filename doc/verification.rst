@@ -664,8 +664,9 @@ put the draw one mutant under its bar. The verdict of a mutant near that
 limit can depend on the load. In run F3, the sign-off of the revision's
 layout and a run of the mutants check alone, each beside the revision's
 idle-power and view runs, counted mutant 19 as a survivor again: 25 of 30,
-one under the bar, and the check fails. Whether it is proved on an idle
-machine was not tried in that run. Mutant 93 (``number_load`` stuck at 1)
+one under the bar, and the check fails. A third run, on a machine running
+only one simulation, counted it as a survivor too, so there it is not the
+load; why it is no longer proved was not traced. Mutant 93 (``number_load`` stuck at 1)
 survived the first version of the cases, and the one-beat sweeps of the
 precision run were added to catch it.
 

@@ -142,9 +142,12 @@ workload (an estimate: the SRAMs' power is their Liberty's), cell area
   pin stuck at 1) was proved to change no output, and the verification plan
   records that its proof can run out of time on a loaded machine. Here it
   survived in the sign-off run, beside the revision's idle-power and view
-  runs, and again in a run of the mutants check alone (``--out
-  build/signoff/eco2_mutants``, 189 s, beside the same runs). Whether it is
-  proved on an idle machine was not tried.
+  runs, again in a run of the mutants check alone (``--out
+  build/signoff/eco2_mutants``, 189 s, beside the same runs), and a third
+  time with ``-j 8`` on a machine running only the idle-power simulation
+  (load 1.0; ``--out build/signoff/eco2_mutants_quiet``, 130 s). So the
+  miss does not come from the load; what changed since R10's run was not
+  traced.
 
 The target's own checks, from its log:
 
@@ -163,17 +166,29 @@ The target's own checks, from its log:
   area (at most 8%); ``clock_report: PASS``, 3,761 of 4,118 flops gated
   (91.3%).
 
-The target's hand-off views and its four-state, scan-shift and idle-power
-runs had not finished when this record was written; they are not part of
-it.
+* hand-off views (``views-eco2``): ``views PASS: 20 views, 0 problems``;
+* ``scripts/four_state_reset.py`` with the revision's testbench: PASS, 698
+  samples known through and after reset, ID read 0x53480200;
+* ``scripts/scan_shift.py``: PASS, 1,615 bits through 9 chains (chain 5 of
+  540 flops and chain 8 of 189 among them).
+
+* ``scripts/idle_power.py`` with the revision's testbench and workload
+  case, on extracted parasitics with ideal clocks: PASS, standard cells
+  idle/busy 7.3% (3.397 of 46.555 mW; limit 15%), output as expected in
+  18,608 cycles (3,861 s). Figures through the SRAMs are estimates.
+
+``make signoff-eco2`` ran from 12:08 to 13:20 and exited with an error
+(make's code 2), from the sign-off's mutants failure alone.
 
 What stays open
 ===============
 
 * Sign-off's mutants check fails on the revision (25 of 30, 83.3% against
   85%), so the revision is not signed off and ``make signoff-eco2`` exits
-  1. The miss is listed here and in the README; no test was added in this
-  run.
+  1. Mutant 19, which R10's run proved to change no output, survives in
+  three runs; why it is no longer proved was not traced, and no test was
+  added in this run. The miss is listed here, in the README and in the
+  verification plan.
 * ``make signoff`` as a whole was not run after these changes: its base and
   production steps are F2's (stamps held), and its release 2.0 steps are
   the ``make eco2`` and ``make signoff-eco2`` above. With the mutants miss

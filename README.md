@@ -72,7 +72,7 @@ fill. Its sign-off (`make signoff-eco2`) passed 29 checks, among them
 antenna, electrical, slack (setup +0.289 ns, hold +0.048 ns), DRC, LVS,
 equivalence and frozen, and failed one: mutants, 25 of 30 (83.3% against
 the specification's 85%), where mutant 19, which R10's run proved to change
-no output, survived twice. So the revision is still not signed off, and that
+no output, survived in three runs, one of them on an otherwise idle machine. So the revision is still not signed off, and that
 miss is open.
 
 The clock insertion delay, open in release 1.1 at 3.515 and 3.527 ns, is
